@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. They worked concrete
+cases through it, recomputed its budgets, and reported only faults they could
+show with a failing case. A second review of the corrected plan added the
+cases S1 to S5. The plan and the specification were corrected for every row
+marked fixed.
+
+Bench runs are named by their plusargs (``test=NAME``); cases are the
+generated test cases of the same name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Throughput. The weight needed every root of the occasion, the drain
+       needed the weight, and the next occasion waited for the drain, so an
+       occasion cost at least 544 cycles a root with eight roots and 768 with
+       one.
+     - high
+     - Each root's noise estimate comes from that root alone, with a
+       threshold known from the symbol energy before the first root. Profile
+       slots are used in turn across occasions, a root drains as soon as it
+       is complete, and roots start back to back.
+     - runs ``test=workload`` (eight roots) and ``test=one_root``, both
+       carriers; ``FIGURE root_cycles`` at most 512; accept and report cycles
+       equal to the model's
+   * - R2
+     - Zadoff-Chu reference. The phase index v·k(k+1)/2 holds only for
+       u = 1. For u = 2 a preamble at zero delay peaks at lag 192, and 111 of
+       138 roots land a zone or more away.
+     - high
+     - Phase index ``70·k·(ũk+1) mod 139``, ``ũ = u⁻¹ mod 139`` by table. The
+       model builds its reference by a DFT of the time-domain sequence.
+     - ``make model`` (all 138 roots against a direct DFT); case
+       ``zero_delay`` in run ``test=directed``
+   * - R3
+     - Kit memory models OR a write into the old word (0x0F00 overwritten by
+       0x1000 reads 0x1F00), and the 1R1W models have single-port pins that
+       match neither LEF nor Liberty.
+     - medium
+     - The project supplies its own model of each shape behind the wrappers.
+     - case ``overwrite`` in run ``test=directed``; gate-level runs of the
+       sign-off on the synthesized and final netlists
+   * - R4
+     - Noise estimate. The mean over all lags and roots is the received
+       power, signal included. A +10 dB device cut a −10 dB device's test
+       value from 13.1 to 1.34, below the noise-only limit of 2.13.
+     - medium
+     - Per root, the mean of the final lag powers at or below ``K·E/2^24``,
+       so the peaks of strong preambles are left out.
+     - case ``strong_weak`` in run ``test=directed``; the model's noise
+       study
+   * - R5
+     - Profile-store port phase. With one occasion's first pass and the
+       previous drain on one word-pair, an input completing one cycle after
+       the drain start gave 114 cycles with two accesses on one single-port
+       SRAM.
+     - low
+     - The drain of slot s never shares a pair with the writer, and a root
+       waits for the drain of root g−4 (see S2).
+     - RTL assertion of at most one access per cycle at every SRAM, active
+       in every bench run
+   * - R6
+     - Wake-up. With the lane clocks stopped, the first one or two
+       subcarriers of every occasion reached the lane before its clock ran
+       and were lost.
+     - high
+     - ``prach_ready`` is low while the lanes are stopped and rises a fixed
+       8 cycles after a valid beat wakes them. Lanes are clocked during
+       reset.
+     - case ``from_idle`` in run ``test=directed``; the wake latency in
+       every case's accept cycles
+   * - R7
+     - Single-domain reset with toggle crossings. ``hresetn`` alone after an
+       odd number of commits made the core load defaults in mid-repetition,
+       and ``core_rst_n`` alone after an even number of status updates left
+       a carrier busy.
+     - high
+     - Four-phase request and acknowledge handshakes. A reset of either side
+       returns its handshake to idle, status is sent continually, and
+       configuration is sent again after a core reset.
+     - runs ``test=fabric_reset`` and ``test=core_reset``
+   * - R8
+     - First AHB transfer after reset. A two-stage synchronizer on
+       ``hresetn`` kept the slave in reset for the first address phase, and
+       the write was lost with an OKAY response.
+     - high
+     - ``hresetn`` is released in step with ``hclk`` and used directly as the
+       fabric domain's synchronous reset.
+     - run ``test=registers``
+   * - R9
+     - Ready during reset. With synchronous-reset port flip-flops,
+       ``prach_ready`` stayed high for one edge after ``core_rst_n`` fell, so
+       the front end counted a beat that the ingress dropped.
+     - medium
+     - Superseded by S5. The reset enters through ``reset_sync`` on both
+       edges and the port flip-flops fall on the edge the logic behind them
+       enters reset, so every accepted beat reaches logic that is running.
+     - run ``test=core_reset`` (reset in each cycle of a transfer, with a
+       front-end model)
+   * - R10
+     - Report and ready budgets against a clock entering at the north centre:
+       380 ps output failed by 118 ps when measured from the clock pin.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers. Port registers must sit within 30 ps of the mean arrival.
+     - sign-off timing of the top in both modes (not yet run)
+   * - R11
+     - Lane SRAM placement. A 256x32 has all its signal pins on one 42 um
+       side, so 16 macros flush with the outer edges cannot face the logic.
+     - medium
+     - Eight back-to-back pairs in one row along the lane's outer edge,
+       starting at the interface corner, with about 5 um pin channels.
+     - placed lane picture and the floorplan check
+   * - R12
+     - Lane boundary budget. The top's registers launch after the lane's
+       insertion delay, so inputs reach the lane at about 44% of the period,
+       not 40%.
+     - low
+     - 45% of the period outside the lane.
+     - flat timing across the hierarchy (not yet run)
+   * - R13
+     - Pin count claim. Two 256x32 have 150 signal pins against 139 for one
+       256x64, about 4.5% more per lane, and each macro needs its own M5
+       straps.
+     - low
+     - Claim corrected; M5 straps over macros at under 8 um pitch.
+     - global-route congestion and overflow of the lane (not yet run)
+   * - S1
+     - Back-to-back drains after a report stall. A drain of offset 250 read
+       lags 250 to 255 before the previous drain wrote them back, losing that
+       update; on the other carrier the read and the write-back hit one
+       single-port macro in one cycle.
+     - high
+     - Jobs (drains and searches) run strictly one at a time. A drain starts
+       only after the previous job's last write-back.
+     - run ``test=backpressure``; the SRAM assertion
+   * - S2
+     - Root start checked only the slot. After a long report stall, slot 4
+       could start while slot 0, in the same word-pair, was still draining.
+     - high
+     - Any root g starts only after the drain of root g−4 has finished
+       reading the lanes.
+     - run ``test=backpressure`` (stall above 2,000 cycles with occasions
+       queued); the SRAM assertion
+   * - S3
+     - A repetition that lost its first occasion to a reset or the length
+       check added its other occasions to stale sums, and a rejected last
+       occasion left the search waiting.
+     - high
+     - The first taken occasion of a carrier after a core reset or a
+       repetition's end overwrites. The threshold scales by occasions taken.
+       The repetition ends on its last index, taken or rejected.
+     - case ``lengths`` in run ``test=directed``; run ``test=core_reset``
+   * - S4
+     - After a reset of one domain the configuration and status copies
+       disagreed: software read an idle carrier that the core was running,
+       or the core ran on defaults that software had not written.
+     - high
+     - Status is sent continually and shows not valid (both carriers busy)
+       until fresh status arrives. After a core reset the fabric sends both
+       configurations again, and ``prach_ready`` stays low until they are
+       loaded. A fabric reset leaves the core's configuration alone.
+     - runs ``test=fabric_reset`` and ``test=core_reset``
+   * - S5
+     - The asynchronously asserted reset forced ``prach_ready`` and
+       ``report_valid`` low between clock edges, inside the receivers' setup
+       window.
+     - medium
+     - ``core_rst_n`` is synchronized on both edges. The port flip-flops and
+       the logic behind them enter reset on the same edge, and the minimum
+       reset length counts the synchronizer.
+     - run ``test=core_reset`` (outputs sampled before every edge)

@@ -1,0 +1,455 @@
+======================
+Merlin-PRACH interface
+======================
+
+This is what is seen at the ports and registers of ``merlin_prach``. Times are
+``core_clk`` edges unless ``hclk`` is named.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.45 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, low active, released in step with ``hclk``
+   * - ``prach_valid``
+     - in
+     - 1
+     - core
+     - beat valid
+   * - ``prach_ready``
+     - out
+     - 1
+     - core
+     - beat ready (registered)
+   * - ``prach_data``
+     - in
+     - 512
+     - core
+     - one subcarrier of 16 antennas, antenna a in bits ``32a+31:32a``, I in
+       the low 16 bits, Q in the high 16 bits
+   * - ``prach_first``
+     - in
+     - 1
+     - core
+     - first beat (subcarrier 0) of an occasion
+   * - ``prach_last``
+     - in
+     - 1
+     - core
+     - last beat (subcarrier 138) of an occasion
+   * - ``prach_carrier``
+     - in
+     - 1
+     - core
+     - carrier of the occasion, read on the first beat
+   * - ``prach_occasion``
+     - in
+     - 3
+     - core
+     - occasion index within the repetition, read on the first beat
+   * - ``report_valid``
+     - out
+     - 1
+     - core
+     - report beat valid (registered)
+   * - ``report_ready``
+     - in
+     - 1
+     - core
+     - report beat ready
+   * - ``report_data``
+     - out
+     - 64
+     - core
+     - report beat (registered)
+   * - ``report_last``
+     - out
+     - 1
+     - core
+     - final beat of a repetition (registered)
+   * - ``hsel`` ``haddr[11:0]`` ``htrans[1:0]`` ``hwrite`` ``hsize[2:0]``
+       ``hburst[2:0]`` ``hprot[3:0]`` ``hready`` ``hwdata[31:0]``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]`` ``hreadyout`` ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, high while an enabled interrupt status bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; clock gate test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode: reset synchronizer bypassed
+   * - ``scan_in[8:0]`` ``scan_out[8:0]``
+     - in, out
+     - 9
+     -
+     - chains 0 to 7 on ``core_clk``, chain 8 on ``hclk``
+
+``hburst`` and ``hprot`` are not used. ``scan_en`` and ``test_mode`` are low
+in functional operation.
+
+PRACH input
+===========
+
+The input follows valid/ready rules: once ``prach_valid`` is high it stays
+high with stable data until the beat is accepted. ``prach_ready`` may change
+without regard to ``prach_valid``.
+
+Length check
+------------
+
+* A beat with ``prach_first`` starts an occasion and latches
+  ``prach_carrier`` and ``prach_occasion``. If an occasion was still open, that
+  one is rejected.
+* A beat without ``prach_first`` while no occasion is open is accepted and
+  dropped.
+* An occasion is taken when its beat with ``prach_last`` is its 139th.
+  With ``prach_last`` on any other beat it is rejected. Beats after the 139th
+  are accepted and dropped until ``prach_last``.
+* An occasion whose index is not below the carrier's ``OCCASIONS`` is
+  rejected.
+* An occasion for a carrier with ``ROOTS`` = 0 is accepted and dropped. It
+  is neither taken nor rejected and opens no repetition.
+
+A rejected occasion counts in ``REJECTED`` and sets ``IRQ_STATUS.REJECT``. Its
+copy is free again at once.
+
+Ready
+-----
+
+``prach_ready`` is high only while all of these hold:
+
+* the core is out of reset and both carriers' configurations have been
+  loaded since the core reset ended;
+* the lane clocks run and have run for ``WAKE`` cycles (see below);
+* a copy of the occasion buffer is free or is being filled.
+
+After the accept of a taken occasion's last beat, ``prach_ready`` stays high
+only if the other copy is free. The copy of an occasion becomes free 512
+cycles after its last root started.
+
+Wake-up
+-------
+
+When the lanes are stopped, ``prach_ready`` is low. If ``prach_valid`` is
+sampled high at edge t while the lanes are stopped, the lane clocks start
+and ``prach_ready`` is high at edge t + 8 at the earliest, so the first beat
+of an occasion that arrives from idle is accepted at edge t + 8. The lanes
+stop when no occasion is open or buffered, no root is in process and no job
+is waiting.
+
+Reports
+=======
+
+``report_valid``, ``report_data`` and ``report_last`` are registered. Once
+``report_valid`` is high, the beat stays unchanged until it is accepted.
+
+A repetition of carrier c produces its detection beats, in the order of
+root index and then zone, followed by one final beat with ``report_last``
+high. Reports of two repetitions never interleave.
+
+.. list-table:: Detection beat (``report_last`` low)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 01
+   * - 61
+     - carrier
+   * - 60:58
+     - root index j (position in ``ROOT_*``)
+   * - 57:50
+     - zone index
+   * - 49:42
+     - lag of the peak (aligned lag, 0 to 255)
+   * - 41:38
+     - n, occasions taken in the repetition
+   * - 37:32
+     - 0
+   * - 31:0
+     - accumulated value at the peak
+
+.. list-table:: Final beat (``report_last`` high)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 10
+   * - 61
+     - carrier
+   * - 60:49
+     - detection beats sent for this repetition
+   * - 48:45
+     - n, occasions taken in the repetition
+   * - 44:37
+     - repetition number of the carrier since core reset, modulo 256
+   * - 36:0
+     - 0
+
+Zones and detection
+-------------------
+
+The zone width W is ``ZONE_WIDTH`` for values 2 to 255 and 256 for 0 and 1.
+Zone z holds lags ``z·W`` to ``min(255, z·W + W − 1)``. The peak of a zone is
+its largest accumulated value; on a tie the lowest lag wins. A zone is
+reported when its peak is greater than ``THRESHOLD × n`` (unsigned, 36-bit
+product). Only roots 0 to ``ROOTS − 1`` are searched.
+
+Back-pressure
+-------------
+
+The search stops while its eight-beat report FIFO is full, the jobs after it
+wait, and once four roots wait to be drained the root starts wait too. No
+beat or accumulator update is lost, however long ``report_ready`` stays low.
+With ``report_ready`` held high the report cycles are those of the model.
+
+Registers
+=========
+
+The registers are 32 bits wide on the AHB-Lite slave, with zero wait states.
+Only word transfers (``hsize`` = 2) are served; any other size gets a
+two-cycle ERROR response and has no effect. Unmapped addresses read as zero
+and ignore writes, with an OKAY response. A write to a read-only register is
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D505243
+     -
+   * - 0x004
+     - ``COMMIT``
+     - WO
+     - 0
+     - bit c: commit carrier c's configuration
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x03
+     - bit 0, 1: carrier 0, 1 busy; bit 2, 3: carrier 0, 1 commit pending;
+       bit 4: status valid
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0, 1: repetition of carrier 0, 1 ended; bit 2: occasion rejected
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 2:0, as ``IRQ_STATUS``
+   * - 0x014
+     - ``COUNTS``
+     - RO
+     - 0
+     - bits 7:0, 15:8: repetitions ended for carrier 0, 1; bits 23:16:
+       ``REJECTED``, occasions rejected; all modulo 256, since core reset
+   * - 0x100 + 0x40·c
+     - ``CONFIG``
+     - RW
+     - 0x00104001
+     - bits 3:0 ``ROOTS`` (0 to 8, 0 disables the carrier, above 8 reads as
+       written and counts as 8); bits 7:4 ``OCCASIONS`` (1 to 8, 0 counts
+       as 1, above 8 as 8); bits 15:8 ``K``; bits 23:16 ``ZONE_WIDTH``
+   * - 0x104 + 0x40·c
+     - ``THRESHOLD``
+     - RW
+     - 0x00000800
+     - detection threshold per occasion, accumulator units
+   * - 0x108 + 0x40·c
+     - ``ROOT_0_3``
+     - RW
+     - 0x01010101
+     - byte j: root u of root index j
+   * - 0x10C + 0x40·c
+     - ``ROOT_4_7``
+     - RW
+     - 0x01010101
+     - byte j−4: root u of root index j
+   * - 0x110 + 0x40·c
+     - ``OFFSET_0_3``
+     - RW
+     - 0
+     - byte i: timing offset in lags of occasion index i
+   * - 0x114 + 0x40·c
+     - ``OFFSET_4_7``
+     - RW
+     - 0
+     - byte i−4: timing offset of occasion index i
+
+Configuration and status
+------------------------
+
+Software writes a carrier's ``CONFIG`` to ``OFFSET_4_7`` and then writes 1 to
+its bit of ``COMMIT``. The commit is pending (``STATUS``) until the core has
+taken the configuration. The core takes it only at an edge at which the
+carrier is idle, that is no repetition of the carrier is open and no
+occasion of the carrier is being received. A repetition is open from the
+first beat of its first occasion until its final beat is accepted.
+
+* A write to a carrier's registers while its commit is pending gets an ERROR
+  response and has no effect. Software waits for the pending bit to clear.
+* A commit to a busy carrier stays pending until the carrier's open
+  repetitions have ended; occasions that arrive meanwhile use the old
+  configuration.
+* An occasion uses the configuration in force at the edge its first beat is
+  accepted.
+* Writing 1 to ``COMMIT`` for a carrier whose commit is already pending has
+  no further effect.
+
+Status (busy bits, counts, repetition ends and rejects) is sent from the
+core continually, about every 20 ``hclk`` cycles, and ``STATUS.status
+valid`` is set once the first status since the last reset of either side
+has arrived. Until then both busy bits read 1. ``IRQ_STATUS`` bits 0 to 2 are
+set when the status shows a change of the corresponding count.
+
+An AHB read of ``STATUS`` or ``COUNTS`` returns the last status received; a
+status arriving in the same ``hclk`` cycle as the read is seen by the next
+read. A ``COMMIT`` write and a write to ``IRQ_STATUS`` in the same cycle as
+a status arrival both take effect; a W1C clear wins over a new setting of
+the same bit only if they fall in different cycles (a set in the same cycle
+wins).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n`` alone
+     - 16 ``core_clk`` cycles and 4 ``hclk`` cycles
+     - The core enters reset on the second ``core_clk`` edge after the fall
+       is sampled and leaves it two edges after the rise is sampled.
+       Occasions, roots, jobs and reports in flight are dropped,
+       ``prach_ready`` and ``report_valid`` are low from the edge the core
+       enters reset, counts restart at zero, and the next taken occasion of
+       each carrier starts a new repetition. The fabric side sees the reset
+       through a synchronizer, shows status as not valid, and once the core
+       has left reset sends both carriers' configurations again from the
+       registers (both commits show pending meanwhile). ``prach_ready``
+       stays low until both have been loaded.
+   * - ``hresetn`` alone
+     - 1 ``hclk`` cycle
+     - Registers return to their reset values and the interrupt clears. The
+       core keeps running its configuration; an open repetition completes
+       and its reports are sent. A configuration transfer cut by the reset
+       is taken by the core completely or not at all. Status shows not
+       valid until fresh status arrives. The first transfer after the
+       release is served.
+   * - both
+     - the longer of the two
+     - as both of the above
+
+A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
+normally. After ``core_rst_n`` rises, AHB accesses are served at once;
+configuration loads start after the core has left reset.
+
+Crossings
+=========
+
+Configuration crosses from ``hclk`` to ``core_clk`` on one four-phase
+request and acknowledge handshake per carrier, with the data held stable by
+the pending commit. Status crosses from ``core_clk`` to ``hclk`` on its own
+four-phase handshake, whose data the core holds while the request is high.
+Each request and acknowledge passes a ``sync_2ff``. A reset of either side
+drives its own handshake signals to idle; the other side completes or
+abandons the transfer by the four-phase rules, so the outcome never depends
+on earlier traffic.
+
+Lane boundary
+=============
+
+The lane ports, all registered on both sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1
+     - lane clock; synchronous reset, low active
+   * - ``clk_en``
+     - in
+     - 1
+     - lane clock enable at the lane's root gate
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 8, 8
+     - scan
+   * - ``in_valid``, ``in_copy``, ``in_first``, ``in_addr``, ``in_data``
+     - in
+     - 1, 1, 1, 8, 128
+     - one subcarrier of four antennas into copy ``in_copy`` at word
+       ``in_addr``; ``in_first`` restarts the copy's energy sum
+   * - ``cmd_valid``, ``cmd_copy``, ``cmd_slot``, ``cmd_root``, ``cmd_k``
+     - in
+     - 1, 1, 3, 8, 8
+     - start one root: copy, profile slot, root u, noise factor K
+   * - ``stat_done``, ``stat_noise_sum``, ``stat_noise_count``
+     - out
+     - 1, 40, 9
+     - root complete, with its noise sum and count
+   * - ``drain_start``, ``drain_slot``
+     - in
+     - 1, 3
+     - start reading a profile slot
+   * - ``drain_valid``, ``drain_data``
+     - out
+     - 1, 32
+     - one lag power per cycle, lags 0 to 255 in order

@@ -1,0 +1,439 @@
+=====================
+Merlin-PRACH design
+=====================
+
+Merlin-PRACH detects reduced-capability (RedCap) random-access preambles on two
+carriers. Each PRACH occasion delivers one frequency-domain symbol of 139
+subcarriers for 16 antennas. For every configured root the detector multiplies
+the symbol by the conjugate of the root's Zadoff-Chu reference, takes a
+256-point inverse DFT per antenna, and sums the squared magnitudes over the
+antennas into a 256-lag delay profile. Profiles of up to eight occasions are
+aligned by each occasion's timing offset, weighted by the inverse of their
+noise estimate and accumulated. After the last occasion of a repetition the
+accumulated profile of every root is searched for a peak in each cyclic-shift
+zone, and detections leave on a 64-bit report stream. The preamble itself is
+defined in 3GPP TS 38.211, section 6.3.3.
+
+The design is closed on ASAP7 at a core clock of 1.45 GHz (0.6896 ns) on the
+memory release that withdrew the 256x64 single-port SRAM. Sign-off is at SS
+(0.63 V, 100 C) with 5% OCV, hold also at FF.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Contents
+   * - ``prach_lane``
+     - four times, hardened
+     - four antennas; parameter ``IDFT_ENGINES`` (1 or 2, default 2)
+   * - ``merlin_prach``
+     - top
+     - ingress, scheduler, combiner, noise weight, accumulators, peak
+       search, report stream, registers and crossings
+
+Lane n processes antennas 4n to 4n+3. With ``IDFT_ENGINES`` = 2 a root takes
+two passes of 256 cycles (engine e transforms antenna e in pass 0 and antenna
+e+2 in pass 1). With one engine a root takes four passes and 1,024 cycles.
+
+.. list-table:: Lane units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``occasion_buffer``
+     - two copies (ping and pong) of one occasion for four antennas, one
+       ``sram_256x32`` per antenna and copy, and the symbol energy of each copy
+   * - ``root_gen``
+     - Zadoff-Chu reference for the current root at the subcarrier that the
+       engines read
+   * - ``conj_mult``
+     - sample times the conjugate reference, one per engine
+   * - ``idft256``
+     - streaming 256-point inverse DFT, radix-2 single-path delay feedback,
+       decimation in time, one sample per cycle
+   * - ``power_sum``
+     - squared magnitude of each engine output, summed over engines and
+       passes, and the root's noise sum and count
+   * - ``profile_store``
+     - 256-lag profile of eight root slots in four word-pairs of
+       ``sram_256x32``
+   * - ``lane_ctrl``
+     - pass sequencing, read addresses, drain port, lane clock gate
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``prach_ingress``
+     - west-edge capture, length check, ``prach_ready``, two-stage fan-out
+       to the lanes
+   * - ``occasion_sched``
+     - occasion queue, root starts, job queue of drains and searches, lane
+       clock enables, wake-up
+   * - ``lane_combiner``
+     - sum of the four lanes' drained lags and of their noise sums and counts
+   * - ``noise_weight``
+     - per-root noise estimate and its reciprocal weight (serial divider)
+   * - ``accumulator``
+     - weighted, aligned read-modify-write of the accumulator SRAMs
+   * - ``peak_search``
+     - largest accumulated lag of every zone against the threshold
+   * - ``report_stream``
+     - report FIFO and the 64-bit report port
+   * - ``ahb_regs``
+     - AHB-Lite slave and register file in the ``hclk`` domain
+   * - ``cfg_cdc``
+     - configuration and status handshakes between ``hclk`` and ``core_clk``
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_256x32`` (``fakeram7_256x32``), ``rf_128x64``
+(``fakeregfile_128x64``), ``rf_64x64`` (``fakeregfile_64x64``),
+``clock_gate`` (``ICGx*`` with test enable), ``sync_2ff`` and ``reset_sync``.
+
+Number formats
+==============
+
+All values are two's complement (signed) or unsigned integers. Rounding is
+round-half-up by an arithmetic shift, ``(x + 2^(n-1)) >>> n``. No stage
+saturates unless the table says so. The widths are chosen so that no stage
+can overflow for any input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Format
+     - Definition
+   * - input sample x
+     - I and Q, 16-bit signed each
+     - antenna a is ``prach_data[32a+31:32a]``, I in the low half
+   * - reference R(k)
+     - c and s, 16-bit signed
+     - ``c = ZC_COS[p]``, ``s = ZC_SIN[p]``, ``p = 70·k·(ũ·k+1) mod 139``;
+       ``ZC_COS[m] = round(32767·cos(2πm/139))``, ``ZC_SIN[m] =
+       round(32767·sin(2πm/139))``
+   * - product z
+     - 18-bit signed I and Q
+     - ``zI = (xI·c + xQ·s + 2^14) >>> 15``, ``zQ = (xQ·c − xI·s + 2^14) >>>
+       15``; z = 0 for k ≥ 139
+   * - engine stage s output (s = 0..7)
+     - (19+s)-bit signed I and Q
+     - see the inverse DFT below
+   * - engine output y
+     - 26-bit signed I and Q
+     - output of stage 7
+   * - antenna power
+     - 32-bit unsigned
+     - ``(yI² + yQ²) >> 20`` (at most 2^28)
+   * - lag power P (profile)
+     - 32-bit unsigned
+     - sum over the lane's four antennas (at most 2^30)
+   * - lane energy E
+     - 41-bit unsigned
+     - sum of ``xI² + xQ²`` over the 139 subcarriers and the lane's four
+       antennas of one occasion
+   * - noise threshold T
+     - 25-bit unsigned
+     - ``(K·E) >> 24``, K the carrier's 8-bit factor
+   * - lane noise sum, count
+     - 40-bit, 9-bit unsigned
+     - sum and number of the lane's final lag powers with P ≤ T
+   * - combined lag power C
+     - 34-bit unsigned
+     - sum of the four lanes' P at one lag
+   * - noise sum S, count N
+     - 42-bit, 11-bit unsigned
+     - sums of the four lanes' noise sums and counts
+   * - weight w
+     - 24-bit unsigned
+     - ``min(2^24−1, floor(N·2^40 / S))``; ``2^24−1`` when S = 0
+   * - weighted value v
+     - 32-bit unsigned
+     - ``(C·w) >> 32``
+   * - accumulator A
+     - 32-bit unsigned, saturating
+     - ``A = v`` for the first taken occasion of a repetition, else
+       ``min(2^32−1, A + v)``
+
+By Parseval's theorem the mean of P over the 256 lags of any root equals
+``E / 2^20`` up to rounding, so ``K = 16`` sets the noise threshold at the
+mean lag power and the value ``v`` of a noise-only lag is near 256 (eight
+fractional bits).
+
+Zadoff-Chu reference
+--------------------
+
+The reference is the DFT of the time-domain root sequence
+``x_u(n) = exp(−jπ·u·n(n+1)/139)`` of TS 38.211, section 6.3.3.1, divided by
+its value at subcarrier 0. For prime length 139 this is ``exp(+j2π·p/139)``
+with ``p = 70·k·(ũ·k+1) mod 139``, where ``ũ`` is the inverse of u modulo 139
+and 70 is the inverse of 2. ``root_gen`` takes ``ũ`` from a 139-entry table
+and computes p by modular arithmetic. u is 1 to 138; a root value of 0 or
+above 138 is treated as 1.
+
+Inverse DFT
+-----------
+
+The engine reads the occasion buffer in bit-reversed order: input i (0..255)
+of a pass is subcarrier ``k = bitrev8(i)``. Stage s (s = 0..7) combines
+blocks of ``2D`` samples, ``D = 2^s``. For sample j (0..D−1) of the second
+half of a block, with ``u`` the sample D positions earlier and ``b`` the
+current sample::
+
+    t = b·W,  W = exp(+j2π·j / 2D)
+    first output  = u + t     (position j of the block)
+    second output = u − t     (position j + D, leaves D cycles later)
+
+Stage 0 uses W = 1. Stage 1 uses W = 1 and W = +j exactly
+(``t = (−bQ, bI)``). Stages 2 to 7 multiply::
+
+    m  = j · 128 / D
+    tI = (bI·TW_COS[m] − bQ·TW_SIN[m] + 2^14) >>> 15
+    tQ = (bI·TW_SIN[m] + bQ·TW_COS[m] + 2^14) >>> 15
+    TW_COS[m] = round(32767·cos(2πm/256)),  TW_SIN[m] = round(32767·sin(2πm/256))
+
+t keeps the width of b. The outputs of stage 7 are the lags 0 to 255 in
+natural order. The delay of stage 7 (128 words) is held in ``rf_128x64`` and
+that of stage 6 (64 words) in ``rf_64x64``; the shorter delays are
+flip-flops.
+
+Noise estimate and weight
+-------------------------
+
+In the last pass of a root each lane compares every final lag power P with
+its threshold T and adds the powers with ``P ≤ T`` to the root's noise sum,
+counting them. The top adds the four lanes' sums and counts and computes
+``w``. Because the threshold is known from the symbol energy before the
+first root starts, the estimate of a root is complete when that root is, and
+lags that carry a strong preamble are left out of it.
+
+Occasion pipeline
+=================
+
+Cycle numbers below are ``core_clk`` rising edges. A beat is accepted at an
+edge where ``prach_valid`` and ``prach_ready`` are both high.
+
+1. The front end sends 139 beats per occasion, subcarriers 0 to 138, with
+   ``prach_first`` on the first and ``prach_last`` on the last.
+   ``prach_carrier`` and ``prach_occasion`` are taken from the first beat.
+   The ingress writes each beat into the free copy of every lane's occasion
+   buffer, and each lane sums its energy E.
+2. The occasion is taken when its last beat is accepted and it had exactly
+   139 beats with ``prach_first`` only on the first. Otherwise it is rejected
+   (see the length check in the interface specification) and its copy is
+   free again.
+3. A taken occasion is complete ``C_IN`` cycles after its last beat's accept.
+   The scheduler then starts its roots in configured order, one root every
+   512 cycles. Root g (g counts roots from reset) uses profile slot
+   ``g mod 8``.
+4. A root starts only at a frame boundary, that is at an edge where
+   ``(cycle − wake) mod 256 = 0``, ``wake`` being the edge at which the lane
+   clocks were last started. It also waits until the engines are free (the
+   previous root started at least 512 cycles earlier) and until the drain of
+   root g−4, which shares its word-pair of the profile store, has finished
+   reading the lanes.
+5. The copy of an occasion is free again 512 cycles after its last root
+   started, so the front end can send the occasion after next.
+6. A root's noise sums reach the top ``C_ROOT`` cycles after its start, and
+   its weight is ready ``C_DIV`` cycles later.
+7. Jobs run in the order in which their roots started: the drain of every
+   root, and the search that ends a repetition. A drain starts when its
+   weight is ready and the previous job has finished. It reads the four
+   lanes' slot at one lag per cycle and updates the accumulators of its
+   carrier and root at the aligned lag ``(lag + offset) mod 256``. Its lane
+   reads are finished ``C_DRAIN_LANE`` cycles after its start and its last
+   accumulator write ``C_DRAIN`` cycles after its start; the next job starts
+   no earlier than the cycle after that write.
+8. A repetition of carrier c ends with the occasion whose index is the
+   carrier's last (``OCCASIONS − 1``), taken or rejected. Its search job
+   follows the drains of the carrier's last taken occasion. It reads the
+   carrier's accumulators of every configured root, two lags per cycle, and
+   sends a detection beat for every zone whose peak exceeds
+   ``THRESHOLD × n``, n being the number of occasions taken in the
+   repetition, and then the final beat of the repetition. With n = 0 only
+   the final beat is sent.
+
+The first occasion taken for a carrier after a core reset or after the end of
+that carrier's previous repetition writes the accumulators in place of adding
+to them.
+
+.. list-table:: Pipeline latencies (core cycles)
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - From, to
+   * - ``WAKE``
+     - 8
+     - first edge with ``prach_valid`` sampled high while the lanes are
+       stopped, to the first edge with ``prach_ready`` high
+   * - ``C_IN``
+     - 6
+     - accept of an occasion's last beat, to the first edge at which one of
+       its roots can start
+   * - ``C_ROOT``
+     - to be measured
+     - root start, to its combined noise sum at the divider
+   * - ``C_DIV``
+     - to be measured
+     - noise sum at the divider, to weight ready
+   * - ``C_DRAIN_LANE``
+     - to be measured
+     - drain start, to its last lane read
+   * - ``C_DRAIN``
+     - to be measured
+     - drain start, to its last accumulator write
+   * - ``C_SEARCH``
+     - to be measured
+     - search start, to the first report beat on the port with
+       ``report_ready`` high
+
+Throughput
+----------
+
+A root costs 512 cycles in the engines, its drain 256 cycles and its
+divider about 30, so with enough input the engines start a root every 512
+cycles and the occasions of R roots each arrive 512·R cycles apart. The
+bench prints this spacing divided by R as ``FIGURE root_cycles``; the
+specification's bound is 512.
+
+Wake-up and idle
+----------------
+
+When no occasion is buffered or in process, no root is in the lanes and no
+job waits, the scheduler stops the lane clocks at each lane's root gate and
+``prach_ready`` goes low. A valid beat restarts them, and ``prach_ready``
+rises ``WAKE`` cycles after the first edge at which ``prach_valid`` was
+sampled high, so that no beat reaches a stopped lane. What stays clocked in
+idle is the ingress handshake, the scheduler, the register file and the
+crossings. The top's datapath units sit behind their own clock gates, and
+synthesis infers leaf gates for enables. SRAM chip enables are low when
+idle.
+
+Memory plan
+===========
+
+Each withdrawn 256x64 single-port instance is replaced by two
+``fakeram7_256x32`` with the same one-cycle read, so every store keeps its
+latency. No withdrawn instance exists in any netlist or GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Level
+     - Planned
+     - Built
+     - Organisation
+   * - occasion buffer
+     - lane
+     - 4 x 256x64 SP
+     - 8 x 256x32
+     - one macro per antenna and copy, one sample per word, words 0 to 138
+   * - profile store
+     - lane
+     - 4 x 256x64 SP
+     - 8 x 256x32
+     - four word-pairs; pair ``s mod 4`` holds slot s at word
+       ``{s[2], lag[7:1]}``, even lag in the first macro, odd lag in the second
+   * - transform delays
+     - lane
+     - 2 x 128x64, 2 x 64x64 1R1W
+     - unchanged
+     - ``fakeregfile_128x64`` and ``fakeregfile_64x64``, both ports on
+       ``core_clk``
+   * - accumulators
+     - top
+     - 8 x 256x64 SP
+     - 16 x 256x32
+     - pair ``{root[1:0], alag[0]}``, macro ``root[2]`` within the pair,
+       word ``{carrier, alag[7:1]}``
+
+That is 20 macros per lane and 16 in the top, 96 in all. The profile store
+writes one word every other cycle in the first pass and alternates read and
+write in the last pass; a drain reads one word every other cycle. The
+accumulator reads a word at an aligned lag and writes it back exactly seven
+cycles later. Within one drain, lags read seven cycles apart differ in
+parity, so the read and the write-back fall in different macros. No macro
+sees two accesses in one cycle; the testbench asserts it at every SRAM.
+
+.. list-table:: Macro power for IR analysis
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Per lane
+     - Top
+   * - ``fakeram7_256x32``
+     - 2 mW (half of a 4 mW 256x64)
+     - 16 (32 mW)
+     - 16 (32 mW)
+   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``
+     - 3 mW
+     - 4 (12 mW)
+     - none
+   * - total
+     -
+     - 44 mW
+     - 32 mW
+
+The kit's simulation models of these shapes OR each write into the old word,
+and its 1R1W models have single-port pins, so the project supplies its own
+model of each shape: plain write, registered read, unknown data when the
+macro is not enabled, Liberty pin names. ``rf_128x64`` and ``rf_64x64`` tie
+``wmask_in`` high.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup / hold
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.6896 ns (1.45 GHz)
+     - 21 / 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 75 / 8 ps
+   * - both, mode ``scan_shift``
+     - same ports
+     - 10 ns (100 MHz)
+     - as above
+
+The modes are ``func`` and ``scan_shift``. Constraints are written in ps and
+fF.
+
+``core_rst_n`` is synchronized on both edges by ``reset_sync`` (two
+flip-flops on ``core_clk``), so the core enters and leaves reset on a clock
+edge and ``prach_ready`` and ``report_valid`` fall on the same edge as the
+logic behind them. Functional flip-flops have no asynchronous reset, because
+ASAP7's scan flip-flops have none. The lanes take a registered synchronous
+reset from the top, with their clocks forced on during reset. In test mode
+``test_mode`` bypasses the synchronizer.
+
+``hresetn`` follows the AHB convention: it is released in step with
+``hclk``, and the fabric domain uses it directly as a synchronous reset, so a
+transfer in the first cycle after its release is served.
+
+What each reset does on its own, its minimum length, and the crossings are
+given in the interface specification.
+
+Scan
+====
+
+Full scan with clock gating. There are eight core chains and one fabric
+chain. Each core chain threads a segment of the top and one chain of every
+lane; no chain mixes clock domains or ends on a synchronizer's first stage.
+Clock gates take ``scan_en`` as their test enable. In ``func`` the scan
+outputs are not observed.
