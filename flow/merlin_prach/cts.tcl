@@ -1,0 +1,2 @@
+source flow/merlin_prach/setup.tcl
+source flow/common/cts.tcl

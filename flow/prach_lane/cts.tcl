@@ -1,0 +1,2 @@
+source flow/prach_lane/setup.tcl
+source flow/common/cts.tcl

@@ -1,0 +1,32 @@
+source flow/prach_lane/setup.tcl
+load_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# M5 clock wires have about a third of the resistance the platform assumes
+set_wire_rc -clock -layer M5
+
+# first placement, for the scan order
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+set inputs [lmap index [chain_indexes] { format {scan_in[%d]} $index }]
+set outputs [lmap port $inputs { string map {scan_in scan_out} $port }]
+stitch_scan_chains [scan_flops core_clk] $inputs $outputs
+report_chains $pnr_dir/scan_chains.txt
+
+# timing-driven placement
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $pnr_dir/place_setup.txt
+report_checks -path_delay max -digits 1 > $pnr_dir/place_worst.txt
+save_stage place

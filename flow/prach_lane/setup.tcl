@@ -1,0 +1,31 @@
+set memory_masters {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+set block_lefs {}
+array set block_libraries {slow {} fast {}}
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+# floorplan
+set target_utilization 0.63
+# cell area from the synthesized netlist to the routed lane: scan swap counted
+# apart, then tree, repair and taps
+set routed_growth 1.15
+set pin_channel 5.0
+set macro_halo 2.0
+set die_margin 1.08
+
+# memories by store, for the row order
+set occasion_pattern {u_buffer.*}
+set profile_pattern {u_profile.*}
+if {[info exists ::env(OCCASION_PATTERN)]} { set occasion_pattern $::env(OCCASION_PATTERN) }
+if {[info exists ::env(PROFILE_PATTERN)]} { set profile_pattern $::env(PROFILE_PATTERN) }
+
+# pins
+set pin_span_south 70.0
+set pin_span_east 40.0
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 8

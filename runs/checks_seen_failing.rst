@@ -1,0 +1,39 @@
+===========================
+Checks seen failing on cases
+===========================
+
+Both checks of the flow were run on a bad input before they were used.
+
+Withdrawn shape
+===============
+
+``make check-withdrawn-case`` runs ``scripts/check_withdrawn.py`` on
+``tests/cases/withdrawn_shape.v``, a profile word-pair built on the withdrawn
+shape. The check exits 1:
+
+::
+
+   tests/cases/withdrawn_shape.v:11: fakeram_256x64: fakeram_256x64 u_macro (
+   check_withdrawn: FAIL, 1 withdrawn instances or cells, 0 unread files
+
+A GDS with a cell of that name failed the same way, as did a missing file.
+
+Floorplan and scan
+==================
+
+``make check-floorplan-case`` applies ``tests/cases/floorplan_faults.tcl`` to
+the placed lane: one memory turned to face its neighbour, one data pin moved
+to the north edge, one buffer moved into a pin channel and one scan flop cut
+from its chain. ``scripts/check_floorplan.tcl`` found all four:
+
+::
+
+   FAIL pin in_data[0] on the north edge at 112.197 um on M5
+   FAIL macro ob_copy\[0\].antenna\[0\].u_macro has ob_copy\[1\].antenna\[0\].u_macro in its pin channel
+   FAIL 1 cells in the pin channel of ob_copy\[0\].antenna\[1\].u_macro
+   FAIL chain scan_in[4] ends after 998 flops, not at scan_out[4]
+   check_floorplan: FAIL, 7 findings
+
+The first fault script turned the memory about its origin, which moved it
+out of the core and past the channel checks. The check now also fails a
+memory that reaches out of the core.
