@@ -91,6 +91,12 @@ module occasion_buffer #(
   wire       read_1 = read_enable_q && read_copy_q;
   wire [7:0] address_0 = write_0 ? in_addr_q : read_address_q;
   wire [7:0] address_1 = write_1 ? in_addr_q : read_address_q;
+  // one access per copy and cycle
+  always @(posedge clk) begin
+    assert (reset || !(write_0 && read_0));
+    assert (reset || !(write_1 && read_1));
+  end
+
   wire [3:0] selected = (IDFT_ENGINES == 2) ? {{2{read_pass_q[0]}}, {2{~read_pass_q[0]}}}
                                             : (4'b0001 << read_pass_q);
   wire [31:0] word [0:7];
