@@ -164,7 +164,7 @@ Ready
 * a copy of the occasion buffer is free or is being filled.
 
 After the accept of a taken occasion's last beat, ``prach_ready`` stays high
-only if the other copy is free. The copy of an occasion becomes free 512
+only if the other copy is free. The copy of an occasion becomes free 517
 cycles after its last root started.
 
 Wake-up
@@ -239,8 +239,9 @@ product). Only roots 0 to ``ROOTS − 1`` are searched.
 Back-pressure
 -------------
 
-The search stops while its eight-beat report FIFO is full, the jobs after it
-wait, and once four roots wait to be drained the root starts wait too. No
+The search issues a read only while at most one beat waits in its
+eight-beat report FIFO, since up to seven beats can still be in flight
+behind the read. While it pauses, the jobs after it wait, and once four roots wait to be drained the root starts wait too. No
 beat or accumulator update is lost, however long ``report_ready`` stays low.
 With ``report_ready`` held high the report cycles are those of the model.
 
@@ -347,7 +348,7 @@ first beat of its first occasion until its final beat is accepted.
   no further effect.
 
 Status (busy bits, counts, repetition ends and rejects) is sent from the
-core continually, about every 20 ``hclk`` cycles, and ``STATUS.status
+core continually, at most 8 ``hclk`` cycles apart, and ``STATUS.status
 valid`` is set once the first status since the last reset of either side
 has arrived. Until then both busy bits read 1. ``IRQ_STATUS`` bits 0 to 2 are
 set when the status shows a change of the corresponding count.
@@ -400,8 +401,13 @@ Crossings
 =========
 
 Configuration crosses from ``hclk`` to ``core_clk`` on one four-phase
-request and acknowledge handshake per carrier, with the data held stable by
-the pending commit. Status crosses from ``core_clk`` to ``hclk`` on its own
+request and acknowledge handshake per carrier. The data is copied into a
+shadow register one ``hclk`` cycle before the request rises and held there
+until the acknowledge, because a fabric reset returns the registers to
+their reset values at once while the core may still see the old request.
+After its own reset the core takes only a request that it has first seen
+low, so the first load after a core reset is always the resend. No transfer
+starts in the three ``hclk`` cycles after ``hresetn`` is released. Status crosses from ``core_clk`` to ``hclk`` on its own
 four-phase handshake, whose data the core holds while the request is high.
 Each request and acknowledge passes a ``sync_2ff``. A reset of either side
 drives its own handshake signals to idle; the other side completes or

@@ -95,6 +95,37 @@ wrappers ``sram_256x32`` (``fakeram7_256x32``), ``rf_128x64``
 (``fakeregfile_128x64``), ``rf_64x64`` (``fakeregfile_64x64``),
 ``clock_gate`` (``ICGx*`` with test enable), ``sync_2ff`` and ``reset_sync``.
 
+Size
+====
+
+The first synthesis of the lane (SS, 0.6896 ns, registers kept, before scan)
+gave 92,692 cells with 12,026 flip-flops, against the plan's estimate of
+65,000. Synthesized alone, one ``idft256`` takes about 38,000 cells, of
+which about 28,000 are its six twiddle rotations (four 26x16 products each,
+pipelined in two stages). The plan's estimate did not carry the full widths
+that the number formats below need for an exact transform of 139 full-scale
+subcarriers. ``IDFT_ENGINES`` stays at 2: with one engine a lane would be
+near 55,000 cells, closer to the estimate, but a root would take 1,024
+cycles against the required 512, so the throughput requirement sets the
+parameter. The planned size of the design is therefore corrected to about
+92,700 cells per lane and, with the top, about 400,000 in all.
+
+.. list-table:: Cells at the first synthesis (unit figures from each unit synthesized alone)
+   :header-rows: 1
+
+   * - Level or unit
+     - Cells
+   * - ``prach_lane`` (flat)
+     - 92,692
+   * - ``idft256``, each of 2
+     - 38,066
+   * - ``conj_mult``, each of 2
+     - 3,175
+   * - ``root_gen``
+     - 1,584
+   * - storage, power and control units
+     - about 13,000
+
 Number formats
 ==============
 
@@ -237,8 +268,10 @@ edge where ``prach_valid`` and ``prach_ready`` are both high.
    previous root started at least 512 cycles earlier) and until the drain of
    root g−4, which shares its word-pair of the profile store, has finished
    reading the lanes.
-5. The copy of an occasion is free again 512 cycles after its last root
-   started, so the front end can send the occasion after next.
+5. The copy of an occasion is free again ``C_FREE`` cycles after its last
+   root started, so the front end can send the occasion after next. The
+   lanes read a copy until 519 cycles after the start, and a beat reaches
+   the copy three edges after its accept.
 6. A root's noise sums reach the top ``C_ROOT`` cycles after its start, and
    its weight is ready ``C_DIV`` cycles later.
 7. Jobs run in the order in which their roots started: the drain of every
@@ -270,34 +303,69 @@ to them.
      - From, to
    * - ``WAKE``
      - 8
-     - first edge with ``prach_valid`` sampled high while the lanes are
-       stopped, to the first edge with ``prach_ready`` high
+     - edge t at which ``prach_valid`` is sampled high while the lanes are
+       stopped (or stop at t), to the first edge with ``prach_ready`` high
+   * - frame grid
+     - t + 256·i
+     - root starts after a wake at edge t fall on these edges
    * - ``C_IN``
      - 6
      - accept of an occasion's last beat, to the first edge at which one of
        its roots can start
+   * - ``C_FREE``
+     - 517
+     - start of an occasion's last root, to the first edge at which a beat
+       can be accepted into its copy
    * - ``C_ROOT``
-     - to be measured
+     - 810
      - root start, to its combined noise sum at the divider
    * - ``C_DIV``
-     - to be measured
-     - noise sum at the divider, to weight ready
+     - 27
+     - combined noise sum, to weight ready; a drain can start 837 cycles
+       after its root started
    * - ``C_DRAIN_LANE``
-     - to be measured
-     - drain start, to its last lane read
+     - 258
+     - drain start D, to its last lane read; root g+4 may start at D + 258
+       at the earliest
    * - ``C_DRAIN``
-     - to be measured
-     - drain start, to its last accumulator write
-   * - ``C_SEARCH``
-     - to be measured
-     - search start, to the first report beat on the port with
-       ``report_ready`` high
+     - 273
+     - drain start D, to its last accumulator write; the next job starts at
+       D + 274 at the earliest
+   * - search
+     - 9 + 129·R
+     - search start G, to the push of its final beat, R being the roots
+       searched (0 when n = 0); the next job starts at G + 8 + 129·R at the
+       earliest, and a zone that closes on the search's first read is pushed
+       at G + 9
+
+The search reads one lag pair per cycle and spends one more cycle per root
+to close the root's last zone, so a root costs 129 cycles.
+
+Stopping and starting the lanes
+-------------------------------
+
+The lanes stop at edge e if they run, ``prach_valid`` was low at edge e−1,
+and after edge e−2 nothing is open, buffered, closing (the five edges after
+a last beat), queued, running as a job, or a started root whose drain has
+not finished reading the lanes. ``prach_ready`` is then low at e. They start
+again at the edge after ``prach_valid`` is sampled high, and the frame grid
+restarts from that sample edge.
+
+``prach_ready`` is high at edge e if, after edge e−1, the lanes run, have
+run for ``WAKE`` cycles, and a copy is free or being filled, no stop happens
+at e, and, after edge e−2, both configurations are loaded, at most eight
+jobs wait and at most one rejected last occasion waits. The two queue limits
+are only reached by traffic that is mostly rejected.
+
+A rejected occasion that ends a repetition waits until every root of the
+youngest queued occasion of its carrier has started, so that its search job
+follows their drains. Rejected last occasions are handled in arrival order.
 
 Throughput
 ----------
 
-A root costs 512 cycles in the engines, its drain 256 cycles and its
-divider about 30, so with enough input the engines start a root every 512
+A root costs 512 cycles in the engines, its drain 274 cycles and its
+divider 27, so with enough input the engines start a root every 512
 cycles and the occasions of R roots each arrive 512·R cycles apart. The
 bench prints this spacing divided by R as ``FIGURE root_cycles``; the
 specification's bound is 512.
