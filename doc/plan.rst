@@ -182,10 +182,10 @@ can overflow for any input.
      - sums of the four lanes' noise sums and counts
    * - weight w
      - 24-bit unsigned
-     - ``min(2^24−1, floor(N·2^40 / S))``; ``2^24−1`` when S = 0
+     - ``min(2^24−1, floor(N·2^32 / S))``; ``2^24−1`` when S = 0
    * - weighted value v
      - 32-bit unsigned
-     - ``(C·w) >> 32``
+     - ``(C·w) >> 24`` (below 2^32)
    * - accumulator A
      - 32-bit unsigned, saturating
      - ``A = v`` for the first taken occasion of a repetition, else
@@ -193,8 +193,13 @@ can overflow for any input.
 
 By Parseval's theorem the mean of P over the 256 lags of any root equals
 ``E / 2^20`` up to rounding, so ``K = 16`` sets the noise threshold at the
-mean lag power and the value ``v`` of a noise-only lag is near 256 (eight
-fractional bits).
+mean lag power. ``S/N`` is the mean noise lag power of one lane, and C sums
+four lanes, so the value ``v`` of a noise-only lag is near 1,024 for large K
+(about 1,560 at ``K = 16``, where the largest noise lags are left out of the
+estimate). The weight stays below its clamp while ``S/N`` is at least 256,
+which input noise of about 650 RMS per component gives at ``K = 16``. Accumulator
+saturation needs more than 64 taken occasions in one repetition, so it is
+not reached in normal operation.
 
 Zadoff-Chu reference
 --------------------
@@ -242,6 +247,34 @@ counting them. The top adds the four lanes' sums and counts and computes
 ``w``. Because the threshold is known from the symbol energy before the
 first root starts, the estimate of a root is complete when that root is, and
 lags that carry a strong preamble are left out of it.
+
+Noise estimate margin
+---------------------
+
+The model's noise study (``model/noise_study.py``) puts a weak device
+(−10 dB) and a strong one (+10 dB) on root 25 over four occasions, with
+``K = 16``, zone width 32 and input noise of 2,000 RMS, in 300 trials. The
+test value is the weak zone's peak over n times the mean noise-only value
+(median, with the 5th percentile in parentheses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mean over all lags
+     - Lags at or below K·E/2^24 (as built)
+   * - noise-only limit (99.9%)
+     - 1.58
+     - 1.58
+   * - weak device alone
+     - 13.54 (11.17)
+     - 13.94 (11.44)
+   * - weak device with the strong one
+     - 1.37 (1.02)
+     - 6.43 (5.13)
+
+An estimate over all lags loses the weak device under the strong one. The
+estimate as built keeps it at about four times the noise-only limit.
 
 Occasion pipeline
 =================

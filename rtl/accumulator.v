@@ -98,7 +98,7 @@ module accumulator (
   reg [41:0] product_high;
   reg [34:0] partial_high;
   reg [41:0] product_high_delayed;
-  reg [25:0] value;
+  reg [31:0] value;
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire [41:0] low_product = {8'd0, power_in} * {34'd0, job_weight[7:0]};
@@ -120,7 +120,7 @@ module accumulator (
       product_high_delayed <= product_high;
     end
     if (beat_valid[2]) begin
-      value <= total_high[41:16];
+      value <= total_high[39:8];
     end
   end
 
@@ -383,7 +383,7 @@ module accumulator (
   reg [31:0] write_delay_second;
   reg [31:0] write_delay_third;
 
-  wire [32:0] update_sum = {1'b0, data_even | data_odd} + {7'd0, value};
+  wire [32:0] update_sum = {1'b0, data_even | data_odd} + {1'b0, value};
 
   always @(posedge clk) begin
     if (beat_valid[3]) begin

@@ -9,8 +9,8 @@ module noise_weight (
   input weight_pop
 );
 
-  // restoring division of N * 2^40 by S, one bit per cycle. The first of the
-  // 25 bits is set exactly when the weight clamps (S <= N * 2^16, S = 0
+  // restoring division of N * 2^32 by S, one bit per cycle. The first of the
+  // 25 bits is set exactly when the weight clamps (S <= N * 2^8, S = 0
   // included), and the bits after it are then ignored.
   localparam STEPS = 25;
   localparam LATENCY = STEPS + 1;
@@ -48,7 +48,7 @@ module noise_weight (
   always @(posedge clk) begin
     if (noise_valid) begin
       divisor <= noise_sum;
-      remainder <= {16'd0, noise_count, 15'd0};
+      remainder <= {24'd0, noise_count, 7'd0};
     end else if (dividing) begin
       remainder <= take ? difference[41:0] : doubled[41:0];
       quotient <= {quotient[23:0], take};

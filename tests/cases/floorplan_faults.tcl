@@ -8,14 +8,14 @@ read_def $::env(PNR_DIR)/place.def
 set block [ord::get_db_block]
 
 set turned [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "fakeram7_256x32" && [$inst getOrient] eq "MY" ? [$inst getName] : [continue]}
+  expr {[[$inst getMaster] getName] eq "fakeram7_256x32" && [$inst getOrient] eq "R180" ? [$inst getName] : [continue]}
 }]]
 set memory [$block findInst [lindex $turned 0]]
 set neighbour [$block findInst [lindex $turned 1]]
 set corner [$memory getBBox]
 set corner [list [$corner xMin] [$corner yMin]]
 $memory setPlacementStatus PLACED
-$memory setOrient R0
+$memory setOrient MX
 $memory setLocation {*}$corner
 $memory setPlacementStatus FIRM
 
