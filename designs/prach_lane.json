@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=both_resets"
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

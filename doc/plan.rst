@@ -365,11 +365,12 @@ to them.
      - drain start D, to its last accumulator write; the next job starts at
        D + 274 at the earliest
    * - search
-     - 9 + 129·R
-     - search start G, to the push of its final beat, R being the roots
-       searched (0 when n = 0); the next job starts at G + 8 + 129·R at the
-       earliest, and a zone that closes on the search's first read is pushed
-       at G + 9
+     - 7 + 129·R
+     - search start G, to the push of its final beat into the report FIFO, R
+       being the roots searched (0 when n = 0); the next job starts at
+       G + 8 + 129·R at the earliest. A zone that closes on the search's
+       first read is pushed at G + 7. A beat pushed at edge f is on the port
+       from edge f + 2.
 
 The search reads one lag pair per cycle and spends one more cycle per root
 to close the root's last zone, so a root costs 129 cycles.

@@ -10,7 +10,7 @@ LATENCY = {
     "C_DIV": 27,              # combined noise sum, to weight ready
     "C_DRAIN_LANE": 258,      # drain start, to its last lane read (root g+4 may start then)
     "C_DRAIN": 273,           # drain start, to its last accumulator write
-    "SEARCH_PUSH": 9,         # search step, to the FIFO push of the beat it closes
+    "SEARCH_PUSH": 7,         # search step, to the FIFO push of the beat it closes
     "SEARCH_ROOT_CYCLES": 129,  # 128 lag-pair reads and one step to close the last zone
     "SEARCH_NEXT_JOB": 8,     # step after the last read, to the first edge the next job can start
     "CLOSING": 5,             # edges after a last beat in which the occasion is still closing
