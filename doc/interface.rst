@@ -252,7 +252,9 @@ The registers are 32 bits wide on the AHB-Lite slave, with zero wait states.
 Only word transfers (``hsize`` = 2) are served; any other size gets a
 two-cycle ERROR response and has no effect. Unmapped addresses read as zero
 and ignore writes, with an OKAY response. A write to a read-only register is
-ignored.
+ignored with an OKAY response. ``COMMIT`` and every reserved bit read as
+zero. A read directly behind a write to the same register returns the new
+value.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +353,9 @@ Status (busy bits, counts, repetition ends and rejects) is sent from the
 core continually, at most 8 ``hclk`` cycles apart, and ``STATUS.status
 valid`` is set once the first status since the last reset of either side
 has arrived. Until then both busy bits read 1. ``IRQ_STATUS`` bits 0 to 2 are
-set when the status shows a change of the corresponding count.
+set when the status shows a change of the corresponding count. The first
+status after a reset of either side is taken as a new baseline and sets no
+bit, so counts that restart at zero after a core reset raise no interrupt.
 
 An AHB read of ``STATUS`` or ``COUNTS`` returns the last status received; a
 status arriving in the same ``hclk`` cycle as the read is seen by the next
@@ -371,8 +375,9 @@ Resets
      - Effect
    * - ``core_rst_n`` alone
      - 16 ``core_clk`` cycles and 4 ``hclk`` cycles
-     - The core enters reset on the second ``core_clk`` edge after the fall
-       is sampled and leaves it two edges after the rise is sampled.
+     - If edge F is the first to sample ``core_rst_n`` low, the core is in
+       reset from edge F + 2; it leaves reset two edges after the rise is
+       sampled.
        Occasions, roots, jobs and reports in flight are dropped,
        ``prach_ready`` and ``report_valid`` are low from the edge the core
        enters reset, counts restart at zero, and the next taken occasion of

@@ -136,6 +136,13 @@ module accumulator (
   wire [7:0] search_request;
   wire [7:0] pair_access;
 
+  // one access per pair and cycle
+  always @(posedge clk) begin
+    assert (reset !== 1'b0 || (drain_read_request & drain_write_request) == 8'd0);
+    assert (reset !== 1'b0 || (drain_read_request & search_request) == 8'd0);
+    assert (reset !== 1'b0 || (drain_write_request & search_request) == 8'd0);
+  end
+
   reg [63:0] pair_lag;
   reg [7:0] pair_write;
   reg [15:0] bank_enable;

@@ -93,8 +93,8 @@ module occasion_buffer #(
   wire [7:0] address_1 = write_1 ? in_addr_q : read_address_q;
   // one access per copy and cycle
   always @(posedge clk) begin
-    assert (reset || !(write_0 && read_0));
-    assert (reset || !(write_1 && read_1));
+    assert (reset !== 1'b0 || !(write_0 && read_0));
+    assert (reset !== 1'b0 || !(write_1 && read_1));
   end
 
   wire [3:0] selected = (IDFT_ENGINES == 2) ? {{2{read_pass_q[0]}}, {2{~read_pass_q[0]}}}

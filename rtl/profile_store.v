@@ -113,9 +113,9 @@ module profile_store (
   // one access per word-pair and cycle
   always @(posedge clk) begin
     for (p = 0; p < 4; p = p + 1) begin
-      assert (reset || !(engine_read && (lag_slot[1:0] == p[1:0]) && engine_write && (slot[4][1:0] == p[1:0])));
-      assert (reset || !(engine_read && (lag_slot[1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
-      assert (reset || !(engine_write && (slot[4][1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
+      assert (reset !== 1'b0 || !(engine_read && (lag_slot[1:0] == p[1:0]) && engine_write && (slot[4][1:0] == p[1:0])));
+      assert (reset !== 1'b0 || !(engine_read && (lag_slot[1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
+      assert (reset !== 1'b0 || !(engine_write && (slot[4][1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
     end
   end
 

@@ -65,6 +65,13 @@ module report_stream (
   always @(posedge clk) begin
     if (pop) begin
       port_data <= head[63:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      port_last <= 1'b0;
+    end else if (pop) begin
       port_last <= head[64];
     end
   end
