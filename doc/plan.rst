@@ -108,23 +108,69 @@ subcarriers. ``IDFT_ENGINES`` stays at 2: with one engine a lane would be
 near 55,000 cells, closer to the estimate, but a root would take 1,024
 cycles against the required 512, so the throughput requirement sets the
 parameter. The planned size of the design is therefore corrected to about
-92,700 cells per lane and, with the top, about 400,000 in all.
+92,700 cells per lane and about 390,000 in all.
 
-.. list-table:: Cells at the first synthesis (unit figures from each unit synthesized alone)
+.. list-table:: Cells at the first synthesis (units synthesized alone by ``make synth-units``)
    :header-rows: 1
 
    * - Level or unit
      - Cells
+     - Registers
    * - ``prach_lane`` (flat)
      - 92,692
+     - 12,026
    * - ``idft256``, each of 2
-     - 38,066
+     - 37,216
+     - 4,572
    * - ``conj_mult``, each of 2
-     - 3,175
+     - 3,113
+     - 192
    * - ``root_gen``
-     - 1,584
-   * - storage, power and control units
-     - about 13,000
+     - 1,574
+     - 112
+   * - ``occasion_buffer``
+     - 5,204
+     - 892
+   * - ``power_sum``
+     - 6,378
+     - 1,016
+   * - ``profile_store``
+     - 1,028
+     - 318
+   * - ``lane_ctrl``
+     - 411
+     - 162
+   * - ``prach_ingress``
+     - 2,928
+     - 1,096
+   * - ``occasion_sched``
+     - 3,302
+     - 978
+   * - ``lane_combiner``
+     - 2,097
+     - 585
+   * - ``noise_weight``
+     - 919
+     - 317
+   * - ``accumulator``
+     - 4,462
+     - 650
+   * - ``peak_search``
+     - 1,583
+     - 306
+   * - ``report_stream``
+     - 1,728
+     - 598
+   * - ``ahb_regs``
+     - 1,583
+     - 411
+   * - ``cfg_cdc``
+     - 965
+     - 424
+
+The top's own units come to about 19,600 cells against the estimate of
+28,000, and the four lanes to about 370,800, so the design holds about
+390,000 cells against the 290,000 planned.
 
 Number formats
 ==============
