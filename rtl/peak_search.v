@@ -28,6 +28,8 @@ module peak_search (
   reg [2:0] last_root;
   reg [8:0] zone_width;
   reg [35:0] threshold;
+  reg [31:0] threshold_base;
+  reg        scale_threshold;
   reg [7:0] repetition;
 
   wire no_roots = (search_occasions == 4'd0) | (search_roots == 4'd0);
@@ -39,8 +41,25 @@ module peak_search (
       occasions <= search_occasions;
       last_root <= search_roots[3] ? 3'd7 : search_roots[2:0] - 3'd1;
       zone_width <= width_field;
-      threshold <= search_threshold * search_occasions;
+      threshold_base <= search_threshold;
       repetition <= search_repetition;
+    end
+  end
+
+  // The product is formed in the cycle after search_go, from registers, so
+  // the configuration select in the scheduler and the multiply never share
+  // a cycle. The first comparison comes three cycles later.
+  always @(posedge clk) begin
+    if (reset) begin
+      scale_threshold <= 1'b0;
+    end else begin
+      scale_threshold <= search_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scale_threshold) begin
+      threshold <= threshold_base * occasions;
     end
   end
 
