@@ -68,3 +68,6 @@ report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/$level.v
+
+# hints on gated and kept registers for the equivalence checker
+write_hints $out_dir/hints

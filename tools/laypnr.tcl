@@ -1,0 +1,23 @@
+# options that OpenROAD's own commands lack
+
+# The tree builder and repair may skew registers on purpose only within
+# -max_skew. 80 ps lets repair lend time across the deep butterfly stages,
+# which miss by up to 30 ps on a balanced tree. A slew of 60 ps at the slow
+# corner keeps the typical corner well under its 60 ps.
+dict set tool_options clock_tree_synthesis {-max_skew 80 -useful_skew 40 -max_slew 60 -no_inverters}
+
+# The macro clock buffers load the upper levels of the tree, so the tree is
+# evened out again once they stand.
+proc hook_clock_tree_built {} {
+  repair_clock_tree -max_skew 80 -max_slew 60
+}
+
+# By default repair stops where 1% of the period costs more than about 3% of
+# area. The lane has room to spare, so speed is priced higher, and the ends
+# behind the worst one are closed too.
+proc hook_design_loaded {} {
+  set_opt_config -area_per_period 20 -close_reachable 1
+}
+
+# top
+if {$level eq "merlin_prach"} { source tools/laypnr_merlin_prach.tcl }
