@@ -1,5 +1,4 @@
-# Constraints of merlin_prach in ps and fF. The mode comes from SIGNOFF_MODE
-# (func or scan_shift), as a Tcl or environment variable.
+# mode from SIGNOFF_MODE (func or scan_shift), as a Tcl or environment variable
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -18,19 +17,22 @@ if {$mode eq "func"} {
   set fabric_period 10000.0
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # mode
-# scan_en and test_mode select the functional or the shift paths; each mode
-# times only its own.
 if {$mode eq "func"} {
+  # functional paths only: scan shift is off
   set_case_analysis 0 [get_ports scan_en]
+  # functional paths only: the core reset passes its synchronizer
   set_case_analysis 0 [get_ports test_mode]
 } else {
+  # shift paths only: every scan flop takes SI and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
+  # shift paths only: the core reset bypasses its synchronizer
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -48,31 +50,19 @@ if {[llength $typical_macros]} {
   set_timing_derate -late 1.10 -cell_delay $typical_macros
 }
 
-# port electrical
-# The timing views of a hardened block are written without the drivers,
-# since the view would count the clock port's driver into every arc.
+# port drivers and loads
 if {![info exists ::block_views] || !$::block_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
-# port groups
+# Port budgets count from the mean clock arrival at the registers once the
+# tree is built, and from the clock itself before.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
-set prach_inputs [get_ports {prach_valid prach_data* prach_first prach_last prach_carrier prach_occasion*}]
-set prach_outputs [get_ports prach_ready]
-set report_inputs [get_ports report_ready]
-set report_outputs [get_ports {report_valid report_data* report_last}]
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hready hwdata* hresetn}]
-set ahb_outputs [get_ports {hrdata* hreadyout hresp irq}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set fabric_scan_input [get_ports {scan_in[8]}]
-set fabric_scan_output [get_ports {scan_out[8]}]
-set test_inputs [get_ports {scan_en test_mode}]
 
-proc port_budget {outside inputs outputs max_delay} {
+proc port_budget {outside max_delay inputs outputs} {
   if {[llength $inputs]} {
     set_input_delay {*}$outside -min 0 $inputs
     set_input_delay {*}$outside -max $max_delay $inputs
@@ -83,49 +73,99 @@ proc port_budget {outside inputs outputs max_delay} {
   }
 }
 
+set prach_inputs [get_ports {prach_valid prach_data[*] prach_first prach_last prach_carrier prach_occasion[*]}]
+set prach_outputs [get_ports prach_ready]
+set report_inputs [get_ports report_ready]
+set report_outputs [get_ports {report_valid report_data[*] report_last}]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hready hwdata[*]}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
+set fabric_reset [get_ports hresetn]
+set core_reset [get_ports core_rst_n]
+set test_inputs [get_ports {scan_en test_mode}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set fabric_scan_input [get_ports {scan_in[8]}]
+set fabric_scan_output [get_ports {scan_out[8]}]
+
 if {$mode eq "func"} {
-  # PRACH input, west edge
-  port_budget $core_outside $prach_inputs $prach_outputs 280
+  # core_clk: PRACH input, west edge
+  port_budget $core_outside 280 $prach_inputs $prach_outputs
 
-  # reports, east edge
-  port_budget $core_outside $report_inputs $report_outputs 380
+  # core_clk: reports, east edge
+  port_budget $core_outside 380 $report_inputs $report_outputs
 
-  # AHB-Lite on hclk, north edge
-  port_budget $fabric_outside $ahb_inputs $ahb_outputs 1250
+  # hclk: AHB-Lite, north edge
+  port_budget $fabric_outside 1250 $ahb_inputs $ahb_outputs
 
-  # test ports at a quarter of their clock's period
-  port_budget $core_outside [concat $core_scan_inputs $test_inputs] $core_scan_outputs [expr {0.25 * $core_period}]
-  port_budget $fabric_outside $fabric_scan_input $fabric_scan_output [expr {0.25 * $fabric_period}]
-  # scan_en and test_mode also reach the fabric registers
+  # hresetn is released in step with hclk and serves as the fabric domain's
+  # synchronous reset, so it is timed like the bus inputs.
+  port_budget $fabric_outside 1250 $fabric_reset {}
+
+  # test ports, a quarter of their clock's period
+  port_budget $core_outside [expr {0.25 * $core_period}] [concat $core_scan_inputs $test_inputs] $core_scan_outputs
+  port_budget $fabric_outside [expr {0.25 * $fabric_period}] $fabric_scan_input $fabric_scan_output
   set_input_delay {*}$fabric_outside -min 0 -add_delay $test_inputs
   set_input_delay {*}$fabric_outside -max [expr {0.25 * $fabric_period}] -add_delay $test_inputs
 
-  # The scan outputs are not observed in func, so their paths carry no timing.
+  # The scan outputs are not observed in func, so their paths are not timed.
   set_false_path -to [concat $core_scan_outputs $fabric_scan_output]
+
+  # core_rst_n has no clock outside and enters only the two flops of the
+  # reset synchronizer. The path is bounded to one core period, so that the
+  # synchronizer sees the reset within a cycle, and has no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from $core_reset
+  # no hold check on the asynchronous core reset, as above
+  set_false_path -hold -from $core_reset
+  # The test bypass of the reset synchronizer is off in func, so core_rst_n
+  # does not reach the ready and valid outputs.
+  set_false_path -from $core_reset -to [get_ports {prach_ready report_valid}]
 } else {
-  port_budget $core_outside [concat $prach_inputs $report_inputs $core_scan_inputs $test_inputs] \
-    [concat $prach_outputs $report_outputs $core_scan_outputs] 2500
-  port_budget $fabric_outside [concat $ahb_inputs $fabric_scan_input] [concat $ahb_outputs $fabric_scan_output] 2500
+  # shift, every interface at a quarter of the period
+  port_budget $core_outside 2500 [concat $prach_inputs $report_inputs $core_scan_inputs $test_inputs] \
+    [concat $prach_outputs $report_outputs $core_scan_outputs]
+  port_budget $fabric_outside 2500 [concat $ahb_inputs $fabric_reset $fabric_scan_input] \
+    [concat $ahb_outputs $fabric_scan_output]
   set_input_delay {*}$fabric_outside -min 0 -add_delay $test_inputs
   set_input_delay {*}$fabric_outside -max 2500 -add_delay $test_inputs
-  # In shift, test_mode bypasses the core reset synchronizer, so the reset
-  # port is a plain input on core_clk.
-  port_budget $core_outside [get_ports core_rst_n] {} 2500
+
+  # test_mode bypasses the reset synchronizer in shift, so core_rst_n is a
+  # plain input on core_clk.
+  port_budget $core_outside 2500 $core_reset {}
 }
 
-# core reset
-# core_rst_n has no clock outside. It enters through the two-flop reset
-# synchronizer, so its path is bounded to one core period and has no hold check.
-if {$mode eq "func"} {
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
-}
+# hclk to core_clk crossings
+# Each request and acknowledge enters a two-flop synchronizer. Its path is
+# bounded to one core period, so that the handshake latencies of the
+# interface specification hold, and has no hold check.
+set core_synchronizers [get_cells {u_cdc.request_core_sync.stage1* u_cdc.status_core_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+# no hold check into the core synchronizers, as above
+set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
 
-# crossings
-# Configuration and status cross between hclk and core_clk by four-phase
-# handshakes behind two-flop synchronizers. Each path is bounded to one core
-# period so that a request and its data arrive together; hold is not checked.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# The configuration shadows are loaded two hclk edges before their request
+# rises and stay unchanged until the core has taken them, so they are stable
+# for more than one hclk period before capture. The path is bounded to one
+# hclk period and has no hold check.
+set shadows [get_cells {u_cdc.shadow_0* u_cdc.shadow_1*}]
+set_max_delay $fabric_period -ignore_clock_latency -from $shadows -to [get_clocks core_clk]
+# no hold check on the held configuration, as above
+set_false_path -hold -from $shadows -to [get_clocks core_clk]
+
+# core_clk to hclk crossings
+# Acknowledges, the status request and the core reset level enter two-flop
+# synchronizers on hclk. The bound and the missing hold check are as for the
+# other direction.
+set fabric_synchronizers [get_cells {u_cdc.take_fabric_sync.stage1* u_cdc.status_fabric_sync.stage1* u_cdc.reset_fabric_sync.stage1*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_synchronizers
+# no hold check into the fabric synchronizers, as above
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_synchronizers
+
+# The status is held from the edge that raises its request until the
+# acknowledge returns, and the register file takes it one hclk edge after
+# the request has passed its synchronizer, so it is stable for more than one
+# hclk period before capture. The path is bounded to one hclk period and has
+# no hold check.
+set status_hold [get_cells {u_cdc.status_hold*}]
+set_max_delay $fabric_period -ignore_clock_latency -from $status_hold -to [get_clocks hclk]
+# no hold check on the held status, as above
+set_false_path -hold -from $status_hold -to [get_clocks hclk]

@@ -585,3 +585,78 @@ chain. Each core chain threads a segment of the top and one chain of every
 lane; no chain mixes clock domains or ends on a synchronizer's first stage.
 Clock gates take ``scan_en`` as their test enable. In ``func`` the scan
 outputs are not observed.
+
+Floorplan
+=========
+
+The four lanes stand 2x2 around a horizontal spine, placed NW R0, NE MY, SW
+MX and SE R180, so that each lane's interface corner (the east end of its
+spine-facing edge in its own frame) lies at the die centre. The channel
+between the west and the east pair is 12 um wide and holds routing only.
+The sizes follow from the lane's abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - lane
+     - 224.37 x 161.46 um
+     - core 222.21 x 159.30 um and a 1.08 um margin
+   * - lane rows
+     - 460.74 um
+     - two lanes and the channel
+   * - core height
+     - 375.03 um
+     - two lanes and a 52 um spine, on the 0.27 um row pitch
+   * - side columns
+     - 32.61 um each
+     - rows beside the lanes that widen the die to 1.40:1
+   * - die
+     - 528.12 x 377.19 um
+     - core and a 1.08 um margin
+
+The spine holds the top's logic. The lanes' pins leave the spine edges within
+76 um of the centre, and the hub there (156 um wide) holds the lane fan-out
+registers, the combiner, the scheduler, the clock roots and the fabric
+domain under the north pins. The input pipeline runs from the west edge to
+the hub. East of the hub the sixteen accumulator macros stand as eight pairs
+in one row on the spine's north side, one halo (1 um) below the north lanes,
+flipped (MX and R180) so that their clock pins face the rows below. The
+pairs are back to back in the order of their index, so the pairs of one root
+group are neighbours, and their pins face 5 um channels that hold routing
+only; each pair's address adder stands in the rows below it. The noise
+weight, the peak search and the report stream fill the rest of the east half
+and the east column up to the report pins. A die of 1.25:1 without side
+columns does not hold this row beside the hub.
+
+The reset synchronizer and the gate that forms ``core_reset`` are fixed
+143 um east of the centre, where the paths to ``prach_ready`` (280 ps
+outside) and ``report_valid`` (380 ps outside) keep equal slack. These paths,
+``report_ready`` into the final-beat flags and the memories' data nets are
+routed on M6 and M7.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layers
+   * - PRACH input
+     - west, along the spine
+     - M4 and M6
+   * - reports
+     - east, along the spine
+     - M4 and M6
+   * - AHB-Lite, clocks, core reset and test
+     - north, within 30 um of the centre
+     - M5 and M7
+
+The top routes signals on M2 to M7 and joins the lanes' pins from M7; M8 and
+M9 carry the grid alone. The grid's M9 straps stand every 25 um for each
+rail, and sign-off feeds them at bumps on a 50 um pitch per rail, with VSS
+25 um from VDD in y. Scan has eight core chains, each threading a band of
+the top's core flops as a loop from the centre and then chain k of every
+lane, and one fabric chain of the ``hclk`` flops, which begins at the
+synchronizers' first stages so that it never ends on one.

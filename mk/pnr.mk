@@ -4,7 +4,7 @@ NETLIST_prach_lane ?= build/synth/prach_lane/prach_lane.v
 NETLIST_merlin_prach ?= build/synth/merlin_prach/merlin_prach.v
 
 pnr_env = LEVEL=$(1) KIT_DIR=$(KIT_DIR) PNR_DIR=build/pnr/$(1) SDC_FILE=constraints/$(1).sdc \
-  NETLIST=$(NETLIST_$(1)) THREADS=$(THREADS)
+  NETLIST=$(NETLIST_$(1)) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(PNR_STAGES)))
 
@@ -26,12 +26,20 @@ build/pnr/%.png: build/pnr/%.def
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) DEF_FILE=$< IMAGE_FILE=$@ \
 	  LEF_FILES="$(MEMORY_LEFS) $(if $(findstring merlin_prach,$*),$(BLOCK_LEFS_merlin_prach))" openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl
 
-# one session a corner
+# hand-off views of the lane, one session a corner
+VIEW_DIR := build/views/prach_lane
 prach_lane-abstract:
-	$(MAKE) prach_lane-views CORNERS=slow
-	$(MAKE) prach_lane-views CORNERS=fast
+	mkdir -p $(VIEW_DIR)
+	$(MAKE) prach_lane-views CORNERS=slow VIEW_DIR=$(VIEW_DIR) ABSTRACT=1
+	$(MAKE) prach_lane-views CORNERS=typical VIEW_DIR=$(VIEW_DIR)
+	$(MAKE) prach_lane-views CORNERS=fast VIEW_DIR=$(VIEW_DIR)
+	cp build/pnr/prach_lane/final.v $(VIEW_DIR)/prach_lane.v
+	cp build/pnr/prach_lane/final.spef $(VIEW_DIR)/prach_lane.spef
+	cp constraints/prach_lane.sdc $(VIEW_DIR)/prach_lane.sdc
+	ls -l $(VIEW_DIR)
 
-BLOCK_LEFS_merlin_prach := build/pnr/prach_lane/prach_lane.lef
+BLOCK_LEFS_merlin_prach := build/views/prach_lane/prach_lane.lef
+BLOCK_GDS_merlin_prach := build/pnr/prach_lane/final.gds
 check_floorplan = KIT_DIR=$(KIT_DIR) LEVEL=$(1) DEF_FILE=$(2) LEF_FILES="$(MEMORY_LEFS) $(BLOCK_LEFS_$(1))" \
   openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
@@ -46,3 +54,20 @@ check-floorplan-case:
 	@if $(call check_floorplan,prach_lane,build/pnr/prach_lane/faults.def); then \
 	  echo "check_floorplan.tcl passed a lane with floorplan faults"; exit 1; \
 	else echo "check_floorplan.tcl rejected the faulty lane as it must"; fi
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cell layouts. The memories have no layout and stay empty cells.
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output build/pnr/$*/klayout.lyt --reference-dir build/pnr/$* \
+	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$*)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$* -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=build/pnr/$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/pnr/$*/gds.log 2>&1 || { tail -20 build/pnr/$*/gds.log; exit 1; }
+	tail -3 build/pnr/$*/gds.log

@@ -6,3 +6,17 @@ lane_slvt_share,prach_lane,flow stand-in (leak price 0.3),route,-193.7,-147.8,0.
 top_channel_taps,merlin_prach,flow stand-in top with lane abstract,floorplan (check_placement failed),,,,,,
 top_channel_taps,merlin_prach,flow stand-in top with lane abstract,place,3.6,0.0,,,,130565
 lane_first_rtl_placement,prach_lane,lane RTL (first synthesis),place,-3.5,-0.0035,,,,21227
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,synthesis,,,,,,8450
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-117.8,-4.653,,,,155009
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-33.0,-0.153,,,,155009
+top_port_paths,merlin_prach,top RTL with placed-lane views,place,6.9,0.0,,,,155017
+top_port_paths,merlin_prach,top RTL with placed-lane views,cts,-27.7,-0.069,10.0,,,
+top_port_paths,merlin_prach,top RTL with placed-lane views,route,-41.5,-0.069,10.0,0,14,
+top_port_paths,merlin_prach,top RTL with placed-lane views,eco,-22.6,-0.101,14.0,0,0,
+top_port_paths,merlin_prach,top RTL with placed-lane views (flow test inputs),eco,-15.3,-0.023,14.1,0,0,155136
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views,place,-1.0,-0.001,,,,155136
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views,eco,-99.7,-0.543,13.7,0,0,155136
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),place,-42.8,-1.681,,,,155136
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),cts,-41.9,-0.120,2.0,,,
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),route,-69.1,-0.074,8.8,0,0,
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),eco,-183.7,-0.229,13.6,0,0,155136

@@ -158,10 +158,10 @@ if {$level eq "prach_lane"} {
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       incr low; fail "macro [$inst getName] reaches out of the core"
     }
-    # the pin edge (west in R0, east in MY) must face an empty channel
+    # the pin edge (west in R0 and MX, east in MY and R180) must face an empty channel
     set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} { incr wrong; fail "macro [$inst getName] is $orient"; continue }
-    if {$orient eq "R0"} {
+    if {$orient ni {R0 MY MX R180}} { incr wrong; fail "macro [$inst getName] is $orient"; continue }
+    if {$orient in {R0 MX}} {
       set left [expr {[$box xMin] - $channel + $dbu / 10}]
       set right [$box xMin]
     } else {
@@ -190,7 +190,7 @@ if {$level eq "prach_lane"} {
       set north [expr {[$box yMin] >= $centre_y}]
       set want [dict get {11 R0 01 MY 10 MX 00 R180} "$west$north"]
       if {[$inst getOrient] ne $want} { fail "lane [$inst getName] is [$inst getOrient], $want expected there" }
-    } elseif {[$inst getOrient] ni {R0 MY}} {
+    } elseif {[$inst getOrient] ni {R0 MY MX R180}} {
       fail "memory [$inst getName] is [$inst getOrient]"
     }
   }

@@ -1,26 +1,44 @@
-# One repair round on the routed database: only the nets whose pins moved are
-# routed again.
+# One repair round on the routed database. Only nets whose pins changed or
+# moved are routed again.
 load_stage route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# the sign-off's own parasitics where given, else the router's
-set spef $pnr_dir/route.spef
-if {[info exists ::env(ECO_SPEF)]} { set spef $::env(ECO_SPEF) }
+
+# parasitics
+# ECO_SPEF_DIR names a sign-off run's parasitics folder (CORNER.spef); the
+# router's own extraction stands in without it.
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF_DIR)/$kit_corner($corner).spef }
+} else {
+  read_spef $pnr_dir/route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 remove_fillers
 global_route -start_incremental
-read_spef $spef
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $pnr_dir/eco_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+detailed_route -output_drc $pnr_dir/eco_drc.rpt {*}[tool_options detailed_route]
+filler_placement $filler_cells
 global_connect
+check_placement
 
+# hand-off
+save_stage eco
+write_def $pnr_dir/final.def
+write_verilog $pnr_dir/final.v
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $pnr_dir/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-save_stage eco
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/eco_limits.txt
+report_checks -path_delay min_max -digits 1 > $pnr_dir/eco_paths.txt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $pnr_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $pnr_dir/eco_hold.txt

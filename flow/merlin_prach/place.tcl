@@ -4,23 +4,96 @@ load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
+# reset synchronizer
+# core_rst_n leaves the synchronizer for prach_ready at the west edge (280 ps
+# outside) and report_valid at the east edge (380 ps outside) through one gate
+# each, on M6 and M7 at about 0.35 ps a micron. The synchronizer stands where
+# both keep equal slack, half the difference of the budgets east of the centre.
+# The gate that forms core_reset stands beside it, since the placer would
+# otherwise pull it to the middle of the reset pins that it drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_x [expr {round(([[$block getDieArea] xMax] / double($dbu) / 2 + $reset_offset) * $dbu)}]
+set reset_y [expr {[tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "prach_lane" ? [[$inst getBBox] yMax] : [continue]} }]] + round($reset_row_offset * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$reset_y < [$box yMin] || $reset_y >= [$box yMax] || $reset_x < [$box xMin] || $reset_x >= [$box xMax]} continue
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (($reset_x - [$box xMin]) / $site) * $site}]
+  set reset_cells [lmap inst [$block getInsts] { expr {[string match u_reset_sync.* [$inst getName]] ? $inst : [continue]} }]
+  foreach iterm [[[[$block findInst {u_reset_sync.u_sync.stage2$_DFF_P_}] findITerm QN] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [$gate isFixed] || [string match SDF* [[$gate getMaster] getName]]} continue
+    lappend reset_cells $gate
+  }
+  foreach inst [lsort -unique $reset_cells] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  break
+}
+
 # first placement, for the scan order
 global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# Every chain enters and leaves the spine at the centre, where the scan ports
+# come down the lane channel and the lanes have their scan pins. A band is
+# threaded as a loop: west along its lower half and back, then east along its
+# upper half and back.
+set centre_x [expr {[[[ord::get_db_block] getDieArea] xMax] / 2}]
+proc centre_loop {flops centre_x} {
+  set placed [lsort -integer -index 1 [lmap flop $flops { concat [flop_centre $flop] $flop }]]
+  set half [expr {[llength $placed] / 2}]
+  set lower [lrange $placed 0 [expr {$half - 1}]]
+  set upper [lrange $placed $half end]
+  set order {}
+  foreach {part side direction} [list $lower west -decreasing $upper west -increasing \
+      $upper east -increasing $lower east -decreasing] {
+    set chosen [lmap entry $part { expr {(([lindex $entry 0] < $centre_x) == ($side eq "west")) ? $entry : [continue]} }]
+    lappend order {*}[lsort -integer $direction -index 0 $chosen]
+  }
+  lmap entry $order { lindex $entry 2 }
+}
+
+proc thread_in_order {previous flops} {
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  return $previous
+}
 
 # Core chain k runs through a band of the top's core flops and then through
 # chain k of every lane; the fabric chain holds the hclk flops alone.
 set lanes [lsort [lmap inst [get_cells -filter "ref_name == prach_lane" *] { get_name $inst }]]
-for {set chain 0} {$chain < $core_chains} {incr chain} { lappend core_inputs "scan_in\[$chain\]" }
 set bands [scan_bands [scan_flops core_clk] $core_chains]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set net [thread_segment [port_net "scan_in\[$chain\]"] [lindex $bands $chain]]
+  set net [thread_in_order [port_net "scan_in\[$chain\]"] [centre_loop [lindex $bands $chain] $centre_x]]
   foreach lane $lanes {
     set net [thread_block $net [[ord::get_db_block] findInst $lane] "scan_in\[$chain\]" "scan_out\[$chain\]"]
   }
   connect_scan_output "scan_out\[$chain\]" $net
 }
-set fabric_flops [scan_flops hclk]
-connect_scan_output "scan_out\[$fabric_chain\]" [thread_segment [port_net "scan_in\[$fabric_chain\]"] $fabric_flops]
+
+# The synchronizers' first stages lead the fabric chain, so that it never ends
+# on one.
+set first_stages {}
+set fabric_flops {}
+foreach flop [scan_flops hclk] {
+  if {[string match *_sync.stage1* [$flop getName]]} { lappend first_stages $flop } else { lappend fabric_flops $flop }
+}
+set net [thread_in_order [port_net "scan_in\[$fabric_chain\]"] $first_stages]
+set net [thread_in_order $net [centre_loop $fabric_flops $centre_x]]
+connect_scan_output "scan_out\[$fabric_chain\]" $net
 report_chains $pnr_dir/scan_chains.txt
 
 # timing-driven placement

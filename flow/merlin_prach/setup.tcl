@@ -1,16 +1,30 @@
 set memory_masters {fakeram7_256x32}
-set lane_dir build/pnr/prach_lane
+set lane_dir build/views/prach_lane
 set block_lefs [list $lane_dir/prach_lane.lef]
-array set block_libraries [list slow $lane_dir/prach_lane_slow.lib fast $lane_dir/prach_lane_fast.lib]
+array set block_libraries [list slow $lane_dir/prach_lane_ss.lib typical $lane_dir/prach_lane_tt.lib \
+  fast $lane_dir/prach_lane_ff.lib]
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+
+# test inputs
+# test_mode stays held low: free, it opens the reset synchronizer's bypass to
+# every reset pin and to both edges' ports. scan_en is left free for repair,
+# but it reaches both clock domains, so its paths carry no timing in the flow.
+set test_ports {scan_en}
+proc hook_constraints_read {} {
+  set_false_path -from [get_ports scan_en]
+}
 
 # floorplan
 set lane_channel 12.0
 set spine_height 52.0
 set die_margin 1.08
-set accumulator_channel 10.0
+set aspect_ratio 1.4
+set hub_width 156.0
+set accumulator_channel 5.0
 set macro_halo 1.0
+set reset_offset [expr {(380 - 280) / 2 / 0.35}]
+set reset_row_offset 3.0
 
 # pins
 set prach_layers {M4 M6}
@@ -25,3 +39,28 @@ set clock_layers M4-M7
 # scan
 set core_chains 8
 set fabric_chain 8
+
+# clock tree
+# The reset synchronizer's second stage drives prach_ready and report_valid
+# through one gate each, across half the die. It takes its clock one buffer
+# above its leaf, some 25 ps ahead of the mean arrival, within the 30 ps that
+# port registers may stand off it.
+set early_clock_cells {u_reset_sync.u_sync.stage2*}
+
+proc lead_clocks {patterns} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set buffer ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set upper [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts "cts: $name clocked from [$upper getName], above [$leaf getName]"
+  }
+}

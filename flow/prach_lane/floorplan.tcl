@@ -102,18 +102,22 @@ initialize_floorplan -site asap7sc7p5t \
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Macro tops touch the core's north edge; their y is on the 48 nm M4 grid so
-# that the pins fall on tracks.
+# that the pins fall on tracks. The macros are flipped upside down (MX, R180)
+# because the clock pins lie at the top corner of the pin edge, and would
+# otherwise take a 40 um wire up the channel with the macro's 25 fF at its end.
 set core_right [expr {$die_margin + $core_width}]
 set core_top [expr {$die_margin + $core_height}]
 set x [expr {$core_right - $pin_channel}]
 foreach pair $pairs {
   lassign $pair east west
-  foreach inst [list $east $west] orient {MY R0} {
+  foreach inst [list $east $west] orient {R180 MX} {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {$x - $width}]
-    set y [expr {floor(($core_top - $height) / 0.048) * 0.048}]
+    # Placement snaps a flipped macro's pins to the tracks, which can lift it
+    # 24 nm, so it starts one grid step lower to stay inside the core.
+    set y [expr {floor(($core_top - $height) / 0.048) * 0.048 - 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
   set x [expr {$x - $pin_channel}]
@@ -132,7 +136,7 @@ foreach pair $pairs {
     set box [$inst getBBox]
     set left [$box xMin]
     set right [$box xMax]
-    if {[$inst getOrient] eq "R0"} { set left [expr {$left - $channel}] } else { set right [expr {$right + $channel}] }
+    if {[$inst getOrient] in {R0 MX}} { set left [expr {$left - $channel}] } else { set right [expr {$right + $channel}] }
     odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [$box yMax]
   }
 }

@@ -16,6 +16,9 @@ report_chains $pnr_dir/scan_chains.txt
 global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 buffer_ports
+# Repair would otherwise fold a port buffer into a rebuffered net (in_valid
+# once fed three clock gates straight from the port).
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_design
 detailed_placement
 estimate_parasitics -placement

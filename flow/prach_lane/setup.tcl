@@ -1,6 +1,6 @@
 set memory_masters {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
 set block_lefs {}
-array set block_libraries {slow {} fast {}}
+array set block_libraries {slow {} typical {} fast {}}
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 

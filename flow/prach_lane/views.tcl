@@ -1,18 +1,23 @@
 source flow/prach_lane/setup.tcl
-set view_stage place
-if {[info exists ::env(VIEW_STAGE)]} { set view_stage $::env(VIEW_STAGE) }
+
+# The SDC leaves out set_driving_cell here, because a timing view would
+# count the clock port's driver into every arc.
 set block_views 1
-load_stage $view_stage
+load_stage eco
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $pnr_dir/final.spef }
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$view_stage in {place}} {
-  estimate_parasitics -placement
-} else {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-}
-
+# One corner a session, as a second corner would leak the slow clock-to-output
+# into the fast view.
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 foreach corner $corners {
-  write_timing_model -corner $corner -library_name ${level}_$corner $pnr_dir/${level}_$corner.lib
+  set name ${level}_[string tolower $kit_corner($corner)]
+  write_timing_model -corner $corner -library_name $name $view_dir/$name.lib
 }
-write_abstract_lef -bloat_occupied_layers $pnr_dir/$level.lef
+
+if {[info exists ::env(ABSTRACT)]} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
