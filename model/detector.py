@@ -405,8 +405,10 @@ class Detector:
                     if current < len(occasions):
                         present = max(occasions[current].earliest, edge + 1)
 
-            self.start_roots(edge)
+            # A rejected last occasion due in the edge of a root start goes ahead of that root's drain and
+            # search, because the scheduler queues it one edge before its search can start.
             self.queue_ends(edge)
+            self.start_roots(edge)
             self.start_job(edge)
             self.step_search(edge)
             self.step_reports(edge)

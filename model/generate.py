@@ -434,7 +434,47 @@ Only the report contents are checked.
     return case
 
 
-CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure]
+def repetition_ends():
+    case = Case("repetition_ends", 1009, """
+Repetition ends that meet other events in the scheduler. Carrier 0 has two
+roots and two occasions, carrier 1 one root and one occasion, THRESHOLD is 0
+and ZONE_WIDTH 0, so every search with n > 0 reports the peak of each root.
+Four rounds from idle take a carrier 1 occasion, which ends its repetition,
+and then a carrier 0 index 1 of 103 to 106 beats. Its rejection reaches the
+job queue two edges and one edge before the carrier 1 root starts, in the
+edge of that start and in the edge at which the carrier 1 search joins.
+Two bursts of short rejected last occasions follow, one per carrier, with
+lengths of 6 to 29 beats, so that a repetition ends in the edge at which the
+final beat of the one before is accepted. Last, eight rounds take a carrier 0
+index 0 and then a short index 1, whose rejection waits for the second root
+of index 0, so every slot of the end queue holds a waiting end once.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(2, 2, 16, 0, root_u=[31, 108] + [1] * 6, offset=[0, 40, 0, 0, 0, 0, 0, 0])
+    case.setup[1] = CarrierSetup(1, 1, 16, 0, root_u=[57] * 8, offset=[200, 0, 0, 0, 0, 0, 0, 0])
+
+    # rejected end against a root start and a taken end
+    spacing = 3000
+    for round_index, beats in enumerate(range(103, 107)):
+        case.plans.append(OccasionPlan(1, 0, 0, 4000, earliest=spacing * round_index))
+        case.plans.append(OccasionPlan(0, 1, 0, 4000, beats=beats))
+
+    # rejected ends against final beats
+    start = spacing * 4
+    for carrier, index in ((1, 0), (0, 1)):
+        for position, beats in enumerate(range(6, 30)):
+            case.plans.append(OccasionPlan(carrier, index, 0, 4000, beats=beats,
+                                           earliest=start if position == 0 else 0))
+        start += 2000
+
+    # waiting ends in every end queue slot
+    for round_index in range(8):
+        case.plans.append(OccasionPlan(0, 0, 1, 4000 + 500 * round_index, earliest=start if round_index == 0 else 0))
+        case.plans.append(OccasionPlan(0, 1, 1, 4000, beats=20))
+    return case
+
+
+CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends]
 
 
 def main():

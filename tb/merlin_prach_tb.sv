@@ -909,6 +909,8 @@ module merlin_prach_tb;
     if (cycles)
       check_accepts(0, case_occasions - 1);
     core_step(300);
+    // every case closes its repetitions, so both carriers must read idle again
+    expect_read(STATUS_ADDR, STATUS_IDLE, {"case ", case_name, ": STATUS after the last final beat"});
     note($sformatf("case %s: %0d report beats checked", case_name, sink_count));
   endtask
 
@@ -1009,8 +1011,8 @@ module merlin_prach_tb;
   endtask
 
   task automatic run_directed();
-    string names [5];
-    names = '{"zero_delay", "strong_weak", "from_idle", "lengths", "overwrite"};
+    string names [6];
+    names = '{"zero_delay", "strong_weak", "from_idle", "lengths", "overwrite", "repetition_ends"};
     foreach (names[i])
       run_case(names[i]);
   endtask
