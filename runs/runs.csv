@@ -20,3 +20,8 @@ top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets o
 top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),cts,-41.9,-0.120,2.0,,,
 top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),route,-69.1,-0.074,8.8,0,0,
 top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),eco,-183.7,-0.229,13.6,0,0,155136
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),cts (macros on own tree taps stock),-27.0,-4.185,0.3,,,
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),route (macros flipped MX/R180),-31.4,-6.869,10.0,0,0,
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),cts (skew bound 80 ps),1.4,0.0,10.0,,,
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),eco,2.3,0.0,12.6,0,0,16080
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),sign-off SS/FF extracted,7.1,0.0,12.5,0,0,16080
