@@ -136,11 +136,20 @@ module accumulator (
   wire [7:0] search_request;
   wire [7:0] pair_access;
 
+  // The checks start at the first reset, since a random start state holds
+  // requests from before it.
+  reg checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      checking <= 1'b1;
+  end
+
   // one access per pair and cycle
   always @(posedge clk) begin
-    assert (reset !== 1'b0 || (drain_read_request & drain_write_request) == 8'd0);
-    assert (reset !== 1'b0 || (drain_read_request & search_request) == 8'd0);
-    assert (reset !== 1'b0 || (drain_write_request & search_request) == 8'd0);
+    assert (!checking || reset || (drain_read_request & drain_write_request) == 8'd0);
+    assert (!checking || reset || (drain_read_request & search_request) == 8'd0);
+    assert (!checking || reset || (drain_write_request & search_request) == 8'd0);
   end
 
   reg [63:0] pair_lag;

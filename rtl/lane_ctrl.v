@@ -5,6 +5,7 @@ module lane_ctrl #(
   input         rst_n,
   input         clk_en,
   input         scan_en,
+  input         test_mode,
   output        clk,
   output        reset,
 
@@ -50,11 +51,12 @@ module lane_ctrl #(
     clk_en_q <= clk_en;
   end
 
-  // The clock runs while reset is asserted so that the synchronous resets act.
+  // The clock runs while reset is asserted so that the synchronous resets act,
+  // and throughout test mode so that capture clocks every lane register.
   clock_gate u_lane_gate (
     .clk         (core_clk),
     .enable      (clk_en_q | ~rst_n_q),
-    .test_enable (scan_en),
+    .test_enable (scan_en | test_mode),
     .gated_clk   (clk)
   );
 

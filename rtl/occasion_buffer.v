@@ -91,10 +91,19 @@ module occasion_buffer #(
   wire       read_1 = read_enable_q && read_copy_q;
   wire [7:0] address_0 = write_0 ? in_addr_q : read_address_q;
   wire [7:0] address_1 = write_1 ? in_addr_q : read_address_q;
+  // The checks start at the first reset, since a random start state holds
+  // requests from before it.
+  reg checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      checking <= 1'b1;
+  end
+
   // one access per copy and cycle
   always @(posedge clk) begin
-    assert (reset !== 1'b0 || !(write_0 && read_0));
-    assert (reset !== 1'b0 || !(write_1 && read_1));
+    assert (!checking || reset || !(write_0 && read_0));
+    assert (!checking || reset || !(write_1 && read_1));
   end
 
   wire [3:0] selected = (IDFT_ENGINES == 2) ? {{2{read_pass_q[0]}}, {2{~read_pass_q[0]}}}

@@ -76,6 +76,7 @@ module prach_lane #(
     .rst_n           (rst_n),
     .clk_en          (clk_en),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .clk             (clk),
     .reset           (reset),
     .cmd_valid       (cmd_valid),

@@ -110,12 +110,21 @@ module profile_store (
     end
   end
 
+  // The checks start at the first reset, since a random start state holds
+  // requests from before it.
+  reg checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      checking <= 1'b1;
+  end
+
   // one access per word-pair and cycle
   always @(posedge clk) begin
     for (p = 0; p < 4; p = p + 1) begin
-      assert (reset !== 1'b0 || !(engine_read && (lag_slot[1:0] == p[1:0]) && engine_write && (slot[4][1:0] == p[1:0])));
-      assert (reset !== 1'b0 || !(engine_read && (lag_slot[1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
-      assert (reset !== 1'b0 || !(engine_write && (slot[4][1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
+      assert (!checking || reset || !(engine_read && (lag_slot[1:0] == p[1:0]) && engine_write && (slot[4][1:0] == p[1:0])));
+      assert (!checking || reset || !(engine_read && (lag_slot[1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
+      assert (!checking || reset || !(engine_write && (slot[4][1:0] == p[1:0]) && drain_read && (drain_step_slot[1:0] == p[1:0])));
     end
   end
 
