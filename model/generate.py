@@ -63,6 +63,7 @@ class OccasionPlan:
     beats: int = SUBCARRIERS
     omit_first: bool = False
     omit_last: bool = False
+    samples: tuple = None
 
 
 def pack_bytes(values):
@@ -90,6 +91,8 @@ class Case:
     # signals
 
     def synthesize(self, plan):
+        if plan.samples is not None:
+            return datapath.pack_beats(*plan.samples)[:plan.beats]
         setup = self.setup[plan.carrier]
         k = np.arange(SUBCARRIERS)
         noise = self.rng.normal(0, plan.sigma, (2, datapath.ANTENNAS, SUBCARRIERS))
@@ -266,6 +269,78 @@ def interleaved(carriers, occasions, repetitions, sigma):
             for carrier in carriers:
                 plans.append(OccasionPlan(carrier, index, repetition, sigma(carrier, repetition, index)))
     return plans
+
+
+# explicit samples
+
+THRESHOLD_STEP = 2**24
+EDGE_WINDOW = 8
+EDGE_CHANGED_PEAKS = 8
+EDGE_DRAWS = 40
+
+
+def rounded(samples):
+    return np.round(samples.real).astype(np.int64), np.round(samples.imag).astype(np.int64)
+
+
+def corners(samples):
+    """Nearest corner of the full-scale square, -32768 on the negative side."""
+    x_i = np.where(samples.real >= 0, FULL_SCALE, -FULL_SCALE - 1)
+    x_q = np.where(samples.imag >= 0, FULL_SCALE, -FULL_SCALE - 1)
+    return x_i.astype(np.int64), x_q.astype(np.int64)
+
+
+def interferer(rng, level, subcarrier, sigma):
+    noise = rng.normal(0, sigma, (2, datapath.ANTENNAS, SUBCARRIERS))
+    samples = noise[0] + 1j * noise[1]
+    samples[:, subcarrier] += level * np.exp(2j * np.pi * rng.random(datapath.ANTENNAS))
+    return rounded(samples)
+
+
+def place_energy(x_i, x_q, lane, subcarrier, k_factor, rising):
+    """Moves the interferer on the lane's first antenna so that K·E lies at most
+    K·EDGE_WINDOW below a threshold step (rising), or less than that above one."""
+    antenna = lane * datapath.ANTENNAS_PER_LANE
+    lane_antennas = slice(antenna, antenna + datapath.ANTENNAS_PER_LANE)
+    energy = int((x_i[lane_antennas] ** 2 + x_q[lane_antennas] ** 2).sum())
+    rest = energy - int(x_i[antenna, subcarrier]) ** 2 - int(x_q[antenna, subcarrier]) ** 2
+    moves = np.arange(-1000, 1001)
+    power_i = (x_i[antenna, subcarrier] + moves) ** 2
+    power_q = (x_q[antenna, subcarrier] + moves) ** 2
+    position = (k_factor * (rest + power_i[:, None] + power_q[None, :])) % THRESHOLD_STEP
+    window = k_factor * EDGE_WINDOW
+    fits = np.argwhere(position >= THRESHOLD_STEP - window if rising else position < window)
+    if not len(fits):
+        return False
+    best = fits[np.argmin(np.abs(moves[fits[:, 0]]) + np.abs(moves[fits[:, 1]]))]
+    x_i[antenna, subcarrier] += moves[best[0]]
+    x_q[antenna, subcarrier] += moves[best[1]]
+    return True
+
+
+def changed_peaks(occasion, roots, lane, step):
+    """Zone peaks (ZONE_WIDTH 2) that change when one lane's threshold moves by step."""
+    threshold = occasion.threshold.copy()
+    threshold[lane] += step
+    changed = 0
+    for u in roots:
+        value, _, _, _ = datapath.weighted_root(occasion, u)
+        moved, _, _, _ = datapath.weighted_root(occasion, u, threshold)
+        changed += int((value.reshape(-1, 2).max(axis=1) != moved.reshape(-1, 2).max(axis=1)).sum())
+    return changed
+
+
+def threshold_edge(rng, setup, rising, level, subcarrier, sigma):
+    roots = setup.root_u[:setup.roots]
+    for _ in range(EDGE_DRAWS):
+        x_i, x_q = interferer(rng, level, subcarrier, sigma)
+        if not all(place_energy(x_i, x_q, lane, subcarrier, setup.k_factor, up) for lane, up in enumerate(rising)):
+            continue
+        occasion = datapath.Occasion(x_i, x_q, setup.k_factor)
+        if all(changed_peaks(occasion, roots, lane, 1 if up else -1) >= EDGE_CHANGED_PEAKS
+               for lane, up in enumerate(rising)):
+            return x_i, x_q
+    raise RuntimeError(f"no draw in {EDGE_DRAWS} puts every lane's threshold on a populated step")
 
 
 # cases
@@ -474,7 +549,60 @@ of index 0, so every slot of the end queue holds a waiting end once.
     return case
 
 
-CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends]
+def threshold_edges():
+    case = Case("threshold_edges", 1010, """
+A narrowband interferer on subcarrier 40 of every antenna, over noise of 7 RMS,
+so that the lag powers of a root lie within 2% of their mean and the noise
+threshold at K = 16 falls among them. The interferer's level on the first
+antenna of each lane puts the lane's energy E less than 8 above a step of T in
+two lanes and at most 8 below one in the other two, so that a loss of 8 in E
+lowers T in the first and a gain of 8 raises it in the others. Four occasions
+alternate carriers and occasion buffer copies, each a repetition of its own,
+and the lanes swap roles after the first two. THRESHOLD is 0 and ZONE_WIDTH 2,
+and a step of any lane's threshold changes at least eight reported peaks
+through the weight.
+""")
+    case.sustained = True
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(2, 1, 16, 2, root_u=[25, 113] + [1] * 6)
+    case.setup[1] = CarrierSetup(2, 1, 16, 2, root_u=[7, 88] + [1] * 6)
+    for index in range(4):
+        carrier = index % 2
+        rising = [(lane + index // 2) % 2 == 1 for lane in range(datapath.LANES)]
+        samples = threshold_edge(case.rng, case.setup[carrier], rising, 13500, 40, 7)
+        case.plans.append(OccasionPlan(carrier, 0, index // 2, 7, samples=samples))
+    return case
+
+
+def full_scale():
+    case = Case("full_scale", 1011, """
+Every sample at full scale, +32767 or -32768 in each of I and Q. Carrier 0 (two
+roots, two occasions, K = 255) first takes a preamble of root 25 at lag 77 on
+every antenna, each sample the square's corner nearest to it, so that the lag
+power peaks near 2^27 and the lane energy and the threshold reach their top
+bits. Its second occasion holds corners at random. Carrier 1 then takes one
+occasion of -32768 in every sample. THRESHOLD is 0 and ZONE_WIDTH 2.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(2, 2, 255, 2, root_u=[25, 26] + [1] * 6)
+    case.setup[1] = CarrierSetup(1, 1, 16, 2, root_u=[100] * 8)
+
+    k = np.arange(SUBCARRIERS)
+    preamble = preamble_spectrum(25, 0) * np.exp(-2j * np.pi * k * 77 / LAGS)
+    turns = np.exp(0.5j * np.pi * case.rng.integers(0, 4, datapath.ANTENNAS))
+    scattered = case.rng.normal(size=(datapath.ANTENNAS, SUBCARRIERS)) \
+        + 1j * case.rng.normal(size=(datapath.ANTENNAS, SUBCARRIERS))
+    lowest = np.full((datapath.ANTENNAS, SUBCARRIERS), -FULL_SCALE - 1, dtype=np.int64)
+    case.plans = [
+        OccasionPlan(0, 0, 0, 0, samples=corners(np.outer(turns, preamble))),
+        OccasionPlan(0, 1, 0, 0, samples=corners(scattered)),
+        OccasionPlan(1, 0, 0, 0, samples=(lowest, lowest.copy())),
+    ]
+    return case
+
+
+CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends,
+         threshold_edges, full_scale]
 
 
 def main():

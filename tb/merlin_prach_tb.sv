@@ -1011,8 +1011,9 @@ module merlin_prach_tb;
   endtask
 
   task automatic run_directed();
-    string names [6];
-    names = '{"zero_delay", "strong_weak", "from_idle", "lengths", "overwrite", "repetition_ends"};
+    string names [8];
+    names = '{"zero_delay", "strong_weak", "from_idle", "lengths", "overwrite", "repetition_ends", "threshold_edges",
+              "full_scale"};
     foreach (names[i])
       run_case(names[i]);
   endtask
@@ -1915,6 +1916,8 @@ module merlin_prach_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "";
     verbose = $test$plusargs("verbose");
     skip_report_cycles = $test$plusargs("skip_report_cycles");
     seed = 1;
@@ -1940,6 +1943,7 @@ module merlin_prach_tb;
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "both_resets":  run_both_resets();
+      "case":         run_case(case_name);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
