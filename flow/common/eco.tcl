@@ -21,6 +21,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+trim_slvt $slvt_share_limit
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin $setup_margin
+spend_slvt $slvt_share_limit
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

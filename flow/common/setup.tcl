@@ -97,3 +97,9 @@ set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # The platform's smallest drive strengths crowd the pins, and SDF* come in
 # only through the scan swap.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+
+# Repair takes SLVT freely and swapped the lane from 15% to 58% SLVT cells,
+# against a limit of 25% of cells. The ECO stage brings the share back under
+# 24% (vt.tcl).
+set slvt_share_limit 0.24
+source flow/common/vt.tcl
