@@ -25,3 +25,7 @@ lane_clock_and_route,prach_lane,lane RTL (first synthesis),route (macros flipped
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),cts (skew bound 80 ps),1.4,0.0,10.0,,,
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),eco,2.3,0.0,12.6,0,0,16080
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),sign-off SS/FF extracted,7.1,0.0,12.5,0,0,16080
+lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) every Vt in repair,eco,1.4,0.0,12.5,0,0,
+lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) no SLVT in repair,eco,-24.0,-0.401,8.6,0,0,
+lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) M5 over macros at 2.09 um,eco,-19.8,-4.710,10.5,0,0,
+lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) ECO trim to 24% SLVT,eco,0.4,0.0,11.5,0,0,21209
