@@ -593,28 +593,58 @@ The four lanes stand 2x2 around a horizontal spine, placed NW R0, NE MY, SW
 MX and SE R180, so that each lane's interface corner (the east end of its
 spine-facing edge in its own frame) lies at the die centre. The channel
 between the west and the east pair is 12 um wide and holds routing only.
-The sizes follow from the lane's abstract:
+The lane's outline is derived from its synthesized netlist at the 63%
+utilization that the specification sets, where utilization is standard
+cells with taps plus macros over the lane's core. The core's width is that of
+the memory row, and its height follows from the area:
 
-.. list-table::
+.. list-table:: Lane outline (commit 7a2ac9b netlist)
    :header-rows: 1
 
    * - Item
-     - Size
+     - Figure
      - Derivation
+   * - standard cells
+     - 12,806 um2
+     - synthesis, before scan
+   * - scan swap
+     - 877 um2
+     - area of the scan twins over the plain flip-flops
+   * - cells after routing
+     - 15,735 um2
+     - 1.15 times the scanned cells, for the tree, repair and taps
+   * - macros
+     - 6,648 um2
+     - 16 ``fakeram7_256x32`` and 4 register files
+   * - core area
+     - 35,578 um2
+     - (15,735 + 6,648) / 0.63 = 35,529 um2, raised to whole rows
+   * - core
+     - 222.21 x 160.11 um
+     - width of the memory row (ten pairs and eleven 5 um channels)
    * - lane
-     - 224.37 x 161.46 um
-     - core 222.21 x 159.30 um and a 1.08 um margin
+     - 224.37 x 162.27 um (36,409 um2)
+     - core and a 1.08 um margin
+
+The die follows from the lane:
+
+.. list-table:: Die outline
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
    * - lane rows
      - 460.74 um
-     - two lanes and the channel
+     - two lanes and the 12 um channel
    * - core height
-     - 375.03 um
+     - 376.65 um
      - two lanes and a 52 um spine, on the 0.27 um row pitch
    * - side columns
-     - 32.61 um each
+     - 33.74 um each
      - rows beside the lanes that widen the die to 1.40:1
    * - die
-     - 528.12 x 377.19 um
+     - 530.39 x 378.81 um (200,917 um2)
      - core and a 1.08 um margin
 
 The spine holds the top's logic. The lanes' pins leave the spine edges within
@@ -660,3 +690,16 @@ rail, and sign-off feeds them at bumps on a 50 um pitch per rail, with VSS
 the top's core flops as a loop from the centre and then chain k of every
 lane, and one fabric chain of the ``hclk`` flops, which begins at the
 synchronizers' first stages so that it never ends on one.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7a2ac9b, after the changes that the first whole
+sign-off runs asked for: the lane's root clock gate takes ``test_mode``
+(structure check, lane port read by nothing) and the one-access checks of the
+memories start at the first reset (gate-level runs from the all-ones start).
+A later RTL change needs a reason from a report, a review or a failing test,
+and that reason goes into its commit. The derived outline above (die
+530.39 x 378.81 um, 200,917 um2) is the one that the layout of this RTL
+holds.
+
