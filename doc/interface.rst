@@ -161,11 +161,46 @@ Ready
 * the core is out of reset and both carriers' configurations have been
   loaded since the core reset ended;
 * the lane clocks run and have run for ``WAKE`` cycles (see below);
-* a copy of the occasion buffer is free or is being filled.
+* a copy of the occasion buffer is free or is being filled;
+* at most eight jobs and at most one rejected last occasion wait (see
+  below).
 
 After the accept of a taken occasion's last beat, ``prach_ready`` stays high
 only if the other copy is free. The copy of an occasion becomes free 517
 cycles after its last root started.
+
+The limit on waiting work holds at edge e when, after edge e − 2, no more than
+eight jobs and no more than one rejected last occasion wait. A rejected last
+occasion is a rejected occasion whose index is its carrier's last
+(``OCCASIONS`` − 1). It ends the repetition, and a search job for it joins
+the job queue (see the design plan, section Occasion pipeline). It waits
+from the edge after the accept that rejects it, which is the accept of its
+last beat or of the next first beat, up to the edge before its search joins.
+A job waits from the edge at which it joins up to the edge at which it
+starts, which is one edge after it joins at the earliest.
+
+At most one job joins per edge. The drain of a root joins at the edge at
+which the root starts, and the search of a taken last occasion one edge
+after its last root starts. The search of a rejected last occasion that is
+rejected by the accept at edge a joins at the first edge from a + 5 at which
+
+* no drain and no search of a taken last occasion joins,
+* every older rejected last occasion has joined, and
+* every root of the youngest occasion of its carrier taken before it has
+  started at an earlier edge.
+
+The ingress passes on one closed occasion per edge. A beat with both
+``prach_first`` and ``prach_last`` that is accepted while an occasion is open
+closes both at one edge, the open one first. The second, and every rejected
+occasion that closes at one of the edges directly after it, reaches the
+scheduler one edge late, so a rejected last occasion among them joins from
+a + 6.
+
+For example, rejected last occasions of 5 beats sent back to back, with
+nothing queued, never have two waiting. With 3 beats, last beats accepted at
+a and a + 3 both wait after edge a + 4, so ``prach_ready`` is low at edge
+a + 6. Since the search of a repetition with n = 0 takes 8 cycles, a long run
+of such occasions also fills the job queue.
 
 Wake-up
 -------
@@ -226,6 +261,22 @@ high. Reports of two repetitions never interleave.
      - repetition number of the carrier since core reset, modulo 256
    * - 36:0
      - 0
+
+Order of repetitions
+--------------------
+
+Jobs start in the order in which they join, so searches, and with them the
+reports of their repetitions, follow the join order given under Ready. When
+the search of a rejected last occasion could join at the edge at which a
+root of the other carrier starts, the root's drain joins first. If that root
+is the last of an occasion that ends a repetition, the search of that
+repetition joins at the next edge and also goes first. With no older
+rejected last occasion and no root of its own carrier left to start, the
+search of a rejected last occasion whose rejecting accept is at edge a
+therefore goes ahead of the drain of every root started at edge a + 6 or
+later. It goes behind the drain of every root started at a + 5 or earlier,
+and behind the search of a repetition that such a root ends. Rejected last
+occasions are searched in the order in which they close.
 
 Zones and detection
 -------------------

@@ -426,20 +426,19 @@ Stopping and starting the lanes
 
 The lanes stop at edge e if they run, ``prach_valid`` was low at edge e−1,
 and after edge e−2 nothing is open, buffered, closing (the five edges after
-a last beat), queued, running as a job, or a started root whose drain has
-not finished reading the lanes. ``prach_ready`` is then low at e. They start
+a last beat, six when the ingress passes the occasion on one edge late),
+queued, running as a job, or a started root whose drain has not finished
+reading the lanes. ``prach_ready`` is then low at e. They start
 again at the edge after ``prach_valid`` is sampled high, and the frame grid
 restarts from that sample edge.
 
 ``prach_ready`` is high at edge e if, after edge e−1, the lanes run, have
 run for ``WAKE`` cycles, and a copy is free or being filled, no stop happens
 at e, and, after edge e−2, both configurations are loaded, at most eight
-jobs wait and at most one rejected last occasion waits. The two queue limits
-are only reached by traffic that is mostly rejected.
-
-A rejected occasion that ends a repetition waits until every root of the
-youngest queued occasion of its carrier has started, so that its search job
-follows their drains. Rejected last occasions are handled in arrival order.
+jobs wait and at most one rejected last occasion waits. The interface
+specification (section Ready) gives the edges at which a job or a rejected
+last occasion waits. The two queue limits are only reached by traffic that
+is mostly rejected, such as back-to-back occasions shorter than six beats.
 
 Throughput
 ----------

@@ -79,6 +79,7 @@ class OpenOccasion:
     state: str
     beats: list = field(default_factory=list)
     count: int = 0
+    end: object = None
 
 
 @dataclass
@@ -113,8 +114,9 @@ class RepetitionEnd:
     carrier: int
     taken: int
     repetition: int
-    earliest: int
+    rejected: int
     after: object
+    earliest: int = None
 
 
 class Carrier:
@@ -147,7 +149,9 @@ class Detector:
         self.open = None
         self.closing_until = -1
         self.pending_roots = deque()
+        self.outcomes = deque()
         self.pending_ends = deque()
+        self.taken_end = None
         self.jobs = deque()
         self.next_job = 0
         self.job_active_until = -1
@@ -177,6 +181,8 @@ class Detector:
     def accept(self, edge, beat, first, last, carrier, index):
         if first:
             handover = None
+            if self.open is not None and self.open.state != "dropped":
+                self.outcomes.append((edge, self.open))
             if self.open is not None and self.open.state == "filling":
                 handover = self.open.copy
                 self.reject(edge, self.open)
@@ -202,6 +208,8 @@ class Detector:
 
         self.open = None
         self.closing_until = edge + self.latency["CLOSING"] - 1
+        if occasion.state != "dropped":
+            self.outcomes.append((edge, occasion))
         if occasion.state != "filling":
             return
         if occasion.count == SUBCARRIERS:
@@ -218,8 +226,8 @@ class Detector:
         if occasion.index == self.config[occasion.carrier].occasions - 1:
             carrier = self.carriers[occasion.carrier]
             number, taken = carrier.end_repetition()
-            self.pending_ends.append(RepetitionEnd(occasion.carrier, taken, number,
-                                                   edge + self.latency["C_REJECT_END"], carrier.last_taken))
+            occasion.end = RepetitionEnd(occasion.carrier, taken, number, edge, carrier.last_taken)
+            self.pending_ends.append(occasion.end)
 
     def take(self, edge, occasion):
         config = self.config[occasion.carrier]
@@ -233,29 +241,44 @@ class Detector:
         record = TakenOccasion(occasion.carrier, occasion.index, occasion.copy, edge + self.latency["C_IN"],
                                datapath.Occasion(x_i, x_q, config.k_factor), overwrite, ends, taken, number)
         carrier.last_taken = record
+        occasion.state = "taken"
         self.pending_roots.append(record)
         self.trace.append((edge, "take", occasion.carrier, occasion.index))
+
+    def pass_outcome(self, edge):
+        # The ingress passes on one closed occasion per edge, normally at the edge after it closed. When a
+        # first beat that is also a last beat closes an open occasion, its own occasion and every one that
+        # closes right behind it are passed on one edge late, and so are their searches.
+        if not self.outcomes or self.outcomes[0][0] >= edge:
+            return
+        closed, occasion = self.outcomes.popleft()
+        if occasion.state == "taken" and edge != closed + 1:
+            raise RuntimeError(f"taken occasion closed at {closed} leaves the ingress late, at {edge}")
+        self.closing_until = max(self.closing_until, edge + self.latency["CLOSING"] - 2)
+        if occasion.end is not None:
+            # joins one edge before its search can start
+            occasion.end.earliest = edge + self.latency["C_REJECT_END"] - 2
 
     # roots and jobs
 
     def start_roots(self, edge):
         if not self.pending_roots:
-            return
+            return False
         occasion = self.pending_roots[0]
         if edge < occasion.ready or (edge - self.wake) % self.latency["FRAME"]:
-            return
+            return False
         if self.last_root_start is not None and edge < self.last_root_start + self.latency["ROOT_CYCLES"]:
-            return
+            return False
 
         # root g-4 has the same profile word-pair
         g = len(self.roots)
         if g >= 4 and (self.roots[g - 4].lanes_read is None or edge < self.roots[g - 4].lanes_read):
-            return
+            return False
 
         root = Root(occasion, occasion.roots_started, edge, edge + self.latency["C_ROOT"] + self.latency["C_DIV"])
         self.roots.append(root)
         self.last_root_start = edge
-        self.jobs.append(("drain", root))
+        self.jobs.append(("drain", root, edge))
         occasion.roots_started += 1
         self.trace.append((edge, "root", occasion.carrier, occasion.index, root.position))
 
@@ -263,19 +286,35 @@ class Detector:
             self.pending_roots.popleft()
             occasion.copy.busy_until = edge + self.latency["C_FREE"]
             if occasion.ends_repetition:
-                self.jobs.append(("search", occasion.carrier, occasion.taken_count, occasion.repetition))
+                self.taken_end = (edge + 1, occasion.carrier, occasion.taken_count, occasion.repetition)
+        return True
 
-    def queue_ends(self, edge):
-        while self.pending_ends:
-            end = self.pending_ends[0]
-            waiting = end.after is not None and end.after.roots_started < self.config[end.carrier].roots
-            if edge < end.earliest or waiting:
-                return
-            self.pending_ends.popleft()
-            self.jobs.append(("search", end.carrier, end.taken, end.repetition))
+    def queue_taken_end(self, edge):
+        if self.taken_end is None or self.taken_end[0] != edge:
+            return False
+        _, carrier, taken, repetition = self.taken_end
+        self.taken_end = None
+        self.jobs.append(("search", carrier, taken, repetition, edge))
+        return True
+
+    def end_released(self):
+        if not self.pending_ends:
+            return False
+        end = self.pending_ends[0]
+        return end.after is None or end.after.roots_started == self.config[end.carrier].roots
+
+    def queue_end(self, edge, released):
+        if not released or self.pending_ends[0].earliest is None or edge < self.pending_ends[0].earliest:
+            return
+        end = self.pending_ends.popleft()
+        self.jobs.append(("search", end.carrier, end.taken, end.repetition, edge))
+        self.trace.append((edge, "end", end.carrier, end.repetition))
+
+    def ends_waiting(self, edge):
+        return sum(1 for end in self.pending_ends if end.rejected < edge)
 
     def start_job(self, edge):
-        if not self.jobs or edge < self.next_job:
+        if not self.jobs or edge < self.next_job or edge <= self.jobs[0][-1]:
             return
         job = self.jobs[0]
         if job[0] == "drain":
@@ -291,7 +330,7 @@ class Detector:
             self.trace.append((edge, "drain", root.occasion.carrier, root.occasion.index, root.position))
         else:
             self.jobs.popleft()
-            _, carrier, taken, repetition = job
+            _, carrier, taken, repetition, _ = job
             self.search(edge, carrier, taken, repetition)
 
     def drain(self, root):
@@ -351,7 +390,9 @@ class Detector:
     def idle_after(self, edge, ignore_open=False):
         if (self.open is not None and not ignore_open) or edge <= self.closing_until:
             return False
-        if self.pending_roots or self.pending_ends or self.jobs or edge < self.job_active_until:
+        if self.outcomes or self.pending_roots or self.pending_ends or self.taken_end or self.jobs:
+            return False
+        if edge < self.job_active_until:
             return False
         if any(root.lanes_read is None or edge < root.lanes_read for root in self.roots[-4:]):
             return False
@@ -405,17 +446,20 @@ class Detector:
                     if current < len(occasions):
                         present = max(occasions[current].earliest, edge + 1)
 
-            # A rejected last occasion due in the edge of a root start goes ahead of that root's drain and
-            # search, because the scheduler queues it one edge before its search can start.
-            self.queue_ends(edge)
-            self.start_roots(edge)
+            # One job joins per edge: a drain, else a taken end's search, else a rejected end's. A rejected
+            # end only follows roots started at earlier edges, so it is released before this edge's start.
+            self.pass_outcome(edge)
+            released = self.end_released()
+            started = self.start_roots(edge)
+            searched = self.queue_taken_end(edge)
+            self.queue_end(edge, released and not started and not searched)
             self.start_job(edge)
             self.step_search(edge)
             self.step_reports(edge)
             quiet = self.idle_after(edge)
             if quiet and not self.history.get(edge - 1, (True,))[0]:
                 self.trace.append((edge, "quiet"))
-            self.history[edge] = (quiet, len(self.jobs), len(self.pending_ends))
+            self.history[edge] = (quiet, len(self.jobs), self.ends_waiting(edge))
             self.history.pop(edge - 3, None)
             valid_before = valid
             edge += 1

@@ -549,6 +549,52 @@ of index 0, so every slot of the end queue holds a waiting end once.
     return case
 
 
+def short_ends():
+    case = Case("short_ends", 1012, """
+Rejected last occasions of 1 to 5 beats, back to back, so that two of them
+wait at once and prach_ready falls. Carrier 0 has two roots and two
+occasions, carrier 1 one root and one occasion, THRESHOLD is 0 and ZONE_WIDTH
+0. A burst of 30 on carrier 1 comes first, from idle, and its searches fill
+the job queue. Carrier 0 then takes an index 0, and a burst of 20 short index
+1 occasions follows, whose first rejection waits for the second root of index
+0. A burst of 30 alternates the carriers. Last, six rounds from idle take a
+carrier 1 occasion and then one or two short carrier 0 index 1 occasions,
+timed so that the search of the last one can join the job queue from two
+edges before the carrier 1 root starts to two edges after its search joins.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(2, 2, 16, 0, root_u=[44, 95] + [1] * 6, offset=[0, 17, 0, 0, 0, 0, 0, 0])
+    case.setup[1] = CarrierSetup(1, 1, 16, 0, root_u=[83] * 8, offset=[60, 0, 0, 0, 0, 0, 0, 0])
+    lengths = [1, 2, 3, 4, 5, 3, 1, 4, 2, 5]
+
+    # one carrier, then the other behind a waiting end
+    for position in range(30):
+        case.plans.append(OccasionPlan(1, 0, 0, 4000, beats=lengths[position % 10]))
+    case.plans.append(OccasionPlan(0, 0, 1, 4000, earliest=3000))
+    for position in range(20):
+        case.plans.append(OccasionPlan(0, 1, 1, 4000, beats=lengths[(position + 3) % 10]))
+
+    # both carriers
+    for position in range(30):
+        carrier = position % 2
+        case.plans.append(OccasionPlan(carrier, 1 - carrier, 2, 4000, beats=lengths[(position + 7) % 10],
+                                       earliest=7000 if position == 0 else 0))
+
+    # Each round wakes the lanes at start, so the carrier 1 root starts one frame later and its
+    # search joins at the edge after that. A rejection accepted at edge a can join at a + 5.
+    start = 11000
+    for round_index, join in enumerate(range(-2, 4)):
+        case.plans.append(OccasionPlan(1, 0, 3 + round_index, 4000, earliest=start))
+        beats = lengths[round_index]
+        last_accept = start + LATENCY["FRAME"] + join - (LATENCY["C_REJECT_END"] - 1)
+        if round_index % 2:
+            case.plans.append(OccasionPlan(0, 1, 3 + round_index, 4000, beats=2,
+                                           earliest=last_accept - beats - 1))
+        case.plans.append(OccasionPlan(0, 1, 3 + round_index, 4000, beats=beats, earliest=last_accept - beats + 1))
+        start += 2500
+    return case
+
+
 def threshold_edges():
     case = Case("threshold_edges", 1010, """
 A narrowband interferer on subcarrier 40 of every antenna, over noise of 7 RMS,
@@ -602,7 +648,7 @@ occasion of -32768 in every sample. THRESHOLD is 0 and ZONE_WIDTH 2.
 
 
 CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends,
-         threshold_edges, full_scale]
+         short_ends, threshold_edges, full_scale]
 
 
 def main():

@@ -16,8 +16,6 @@ LATENCY = {
     "CLOSING": 5,             # edges after a last beat in which the occasion is still closing
     "JOBS_WAITING": 8,        # prach_ready low while more jobs wait
     "ENDS_WAITING": 1,        # prach_ready low while more rejected last occasions wait
-
-    # not stated; readings of the model
-    "REPORT_LOAD": 1,         # FIFO push, to the earliest load of the report port register
-    "C_REJECT_END": 6,        # rejected last occasion, to the first edge its search can join the jobs
+    "REPORT_LOAD": 1,         # FIFO push, to the earliest load of the report port register (not stated)
+    "C_REJECT_END": 6,        # accept that rejects a last occasion, to the first edge its search can start
 }
