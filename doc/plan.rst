@@ -698,7 +698,11 @@ sign-off runs asked for: the lane's root clock gate takes ``test_mode``
 (structure check, lane port read by nothing) and the one-access checks of the
 memories start at the first reset (gate-level runs from the all-ones start).
 A later RTL change needs a reason from a report, a review or a failing test,
-and that reason goes into its commit. The derived outline above (die
+and that reason goes into its commit. Since the freeze, two failing cases
+changed the ingress: ``release_edge`` (a first beat in the edge of a copy's
+release pulse went into the copy still being read) and ``double_close`` (two
+rejected last occasions closed by one first beat were counted as one
+against the end queue). The derived outline above (die
 530.39 x 378.81 um, 200,917 um2) is the one that the layout of this RTL
 holds.
 

@@ -595,6 +595,36 @@ edges before the carrier 1 root starts to two edges after its search joins.
     return case
 
 
+def release_edge():
+    case = Case("release_edge", 1013, """
+Carrier 1 (one root, one occasion) takes two occasions. The root of the first
+starts at edge 256, so its copy of the occasion buffer is read until 775 and
+takes a beat again from 773. The second is offered from 772, the edge of the
+copy's release pulse, while the other copy is free, and must go into the
+free copy.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(0, 1, 16, 0)
+    case.setup[1] = CarrierSetup(1, 1, 16, 0, root_u=[57] * 8)
+    case.plans = [OccasionPlan(1, 0, 0, 4000), OccasionPlan(1, 0, 1, 4000, earliest=772)]
+    return case
+
+
+def double_close():
+    case = Case("double_close", 1014, """
+Carrier 1 (one root, one occasion) takes a 2-beat occasion without
+prach_last, then occasions of 1, 2 and 1 beats. The first beat of the second
+closes two occasions at once, so two rejected last occasions wait and
+prach_ready falls.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(0, 1, 16, 0)
+    case.setup[1] = CarrierSetup(1, 1, 16, 0, root_u=[57] * 8)
+    case.plans = [OccasionPlan(1, 0, 0, 4000, beats=2, omit_last=True)] \
+        + [OccasionPlan(1, 0, 0, 4000, beats=beats) for beats in (1, 2, 1)]
+    return case
+
+
 def threshold_edges():
     case = Case("threshold_edges", 1010, """
 A narrowband interferer on subcarrier 40 of every antenna, over noise of 7 RMS,
@@ -648,7 +678,7 @@ occasion of -32768 in every sample. THRESHOLD is 0 and ZONE_WIDTH 2.
 
 
 CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends,
-         short_ends, threshold_edges, full_scale]
+         short_ends, release_edge, double_close, threshold_edges, full_scale]
 
 
 def main():

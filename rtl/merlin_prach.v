@@ -126,7 +126,7 @@ module merlin_prach (
   wire         valid_seen;
   wire         ingress_quiet;
   wire [1:0]   receiving;
-  wire         end_pending;
+  wire [1:0]   end_pending;
   wire         outcome_valid;
   wire         outcome_taken;
   wire         outcome_carrier;

@@ -11,7 +11,7 @@ module occasion_sched (
   input          valid_seen,
   input          ingress_quiet,
   input  [1:0]   receiving,
-  input          ingress_end_pending,
+  input  [1:0]   ingress_end_pending,
   input          outcome_valid,
   input          outcome_taken,
   input          outcome_carrier,
@@ -675,7 +675,7 @@ module occasion_sched (
 
   // at most one rejected last occasion on its way to the end queue or in it
   wire [4:0] ends_waiting = {1'b0, end_fill} + {4'd0, delayed_ends[0]} + {4'd0, delayed_ends[1]}
-                            + {4'd0, delayed_ends[2]} + {4'd0, ingress_end_pending};
+                            + {4'd0, delayed_ends[2]} + {3'd0, ingress_end_pending};
 
   assign accept_allowed = (configured == 2'b11) & (job_fill <= JOB_ROOM) & (ends_waiting <= 5'd1);
 

@@ -27,7 +27,7 @@ module prach_ingress (
   output         valid_seen,
   output         ingress_quiet,
   output [1:0]   receiving,
-  output         end_pending,
+  output [1:0]   end_pending,
 
   output         outcome_valid,
   output         outcome_taken,
@@ -56,8 +56,10 @@ module prach_ingress (
   wire next_beat = accept & ~prach_first & open_q;
   wire take_now = next_beat & prach_last & (count_q == BEATS - 8'd1) & occasion_ok_q;
 
+  // The release pulse comes one edge before the copy is free, so a first
+  // beat in that edge still takes the other copy.
   wire [1:0] held = buffered_q & ~copy_release;
-  wire chosen_copy = held[0];
+  wire chosen_copy = buffered_q[0];
   wire [1:0] take_copy = fill_copy_q ? 2'b10 : 2'b01;
   wire [1:0] buffered_next = held | ({2{take_now}} & take_copy);
 
@@ -236,7 +238,10 @@ module prach_ingress (
   assign outcome_in_repetition = out_record[0];
 
   // a rejected last occasion waiting here counts against the end queue
-  assign end_pending = (out_valid & ~out_record[7] & out_record[1]) | (spare_valid & ~spare_record[7] & spare_record[1]);
+  // A first beat can close two occasions at once, so the ends are counted.
+  wire out_end = out_valid & ~out_record[7] & out_record[1];
+  wire spare_end = spare_valid & ~spare_record[7] & spare_record[1];
+  assign end_pending = {out_end & spare_end, out_end ^ spare_end};
 
   assign receiving[0] = (context_open & ~context_carrier) | (w_valid & w_first & ~w_carrier)
                         | (out_valid & ~out_record[6]) | (spare_valid & ~spare_record[6]);
