@@ -610,19 +610,19 @@ the memory row, and its height follows from the area:
      - 877 um2
      - area of the scan twins over the plain flip-flops
    * - cells after routing
-     - 15,735 um2
-     - 1.15 times the scanned cells, for the tree, repair and taps
+     - 16,146 um2
+     - 1.18 times the scanned cells, for the tree, repair, hold buffers and taps
    * - macros
      - 6,648 um2
      - 16 ``fakeram7_256x32`` and 4 register files
    * - core area
-     - 35,578 um2
-     - (15,735 + 6,648) / 0.63 = 35,529 um2, raised to whole rows
+     - 36,238 um2
+     - (16,146 + 6,648) / 0.63 = 36,181 um2, raised to whole rows
    * - core
-     - 222.21 x 160.11 um
+     - 222.21 x 163.08 um
      - width of the memory row (ten pairs and eleven 5 um channels)
    * - lane
-     - 224.37 x 162.27 um (36,409 um2)
+     - 224.37 x 165.24 um (37,075 um2)
      - core and a 1.08 um margin
 
 The die follows from the lane:
@@ -637,13 +637,13 @@ The die follows from the lane:
      - 460.74 um
      - two lanes and the 12 um channel
    * - core height
-     - 376.65 um
+     - 382.59 um
      - two lanes and a 52 um spine, on the 0.27 um row pitch
    * - side columns
-     - 33.74 um each
+     - 37.90 um each
      - rows beside the lanes that widen the die to 1.40:1
    * - die
-     - 530.39 x 378.81 um (200,917 um2)
+     - 538.70 x 384.75 um (207,265 um2)
      - core and a 1.08 um margin
 
 The spine holds the top's logic. The lanes' pins leave the spine edges within
@@ -703,6 +703,6 @@ changed the ingress: ``release_edge`` (a first beat in the edge of a copy's
 release pulse went into the copy still being read) and ``double_close`` (two
 rejected last occasions closed by one first beat were counted as one
 against the end queue). The derived outline above (die
-530.39 x 378.81 um, 200,917 um2) is the one that the layout of this RTL
+538.70 x 384.75 um, 207,265 um2) is the one that the layout of this RTL
 holds.
 
