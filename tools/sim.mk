@@ -1,6 +1,17 @@
 SIM_DIR := build/sim
 SIM_TEST ?= registers
 SIM_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads 4
+
+# a run of TOP on FILES with PLUSARGS: $(call sim_run,TOP,FILES,PLUSARGS)
+sim_run = $(SIM) sim $(SIM_FLAGS) --top $(1) $(2) $(3)
+
+# layout netlists with the kit's cell models, their timing left out
+SIM_GATE_THREADS ?= 4
+SIM_GATE_FLAGS = --timescale 1ns/1ps --threads $(SIM_GATE_THREADS) --build-threads $(SIM_GATE_THREADS) -nospecify
+sim_gate_run = $(SIM) sim $(SIM_GATE_FLAGS) --top $(1) $(2) $(3)
+
+# switching activity (SAIF) of scope $(2) from time $(3) in ps to the end of the run, into $(1)
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
 SIM_XCHECK_FILES = $(BENCH_RTL) $(sort $(wildcard sim/models/*.v)) tb/xcheck_tb.sv
 
 .PHONY: xcheck sim-bench
