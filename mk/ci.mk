@@ -27,7 +27,7 @@ ci-early:
 
 ci-equiv: $(foreach level,$(LEVELS),equiv-$(level)-layout)
 
-ci-checks: check-withdrawn check-floorplan check-flow
+ci-checks: check-withdrawn check-floorplan check-flow scan-shift latency-compare
 
 .PHONY: check-flow check-flow-case
 check-flow:
