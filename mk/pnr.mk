@@ -71,3 +71,7 @@ build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
 	  -rd tech_file=build/pnr/$*/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/pnr/$*/gds.log 2>&1 || { tail -20 build/pnr/$*/gds.log; exit 1; }
 	tail -3 build/pnr/$*/gds.log
+
+# the README's picture, written from the routed top's image
+doc/merlin_prach_routed.png: build/pnr/merlin_prach/final.png
+	convert $< -resize 1200x1200 $@
