@@ -87,7 +87,8 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} { give_up "report_parasitic_annotation names $name, which is no pin" }
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { give_up "report_parasitic_annotation names $name, which is no pin or port" }
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend unannotated $name
