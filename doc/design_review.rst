@@ -114,7 +114,9 @@ generated test cases of the same name.
      - none
      - No change. Port budgets count from the mean clock arrival at the
        registers. Port registers must sit within 30 ps of the mean arrival.
-     - sign-off timing of the top in both modes (not yet run)
+     - whole sign-off run of ``merlin_prach`` in ``func`` and ``scan_shift``
+       (timing group: ports against the mean clock arrival, clocks); record
+       ``runs/signoff_first_pass.rst``
    * - R11
      - Lane SRAM placement. A 256x32 has all its signal pins on one 42 um
        side, so 16 macros flush with the outer edges cannot face the logic.
@@ -128,14 +130,17 @@ generated test cases of the same name.
        not 40%.
      - low
      - 45% of the period outside the lane.
-     - flat timing across the hierarchy (not yet run)
+     - ``make check-flat-timing`` on both levels' sign-off parasitics, SS and FF,
+       both modes; record ``runs/signoff_first_pass.rst``
    * - R13
      - Pin count claim. Two 256x32 have 150 signal pins against 139 for one
        256x64, about 4.5% more per lane, and each macro needs its own M5
        straps.
      - low
      - Claim corrected; M5 straps over macros at under 8 um pitch.
-     - global-route congestion and overflow of the lane (not yet run)
+     - global route of ``make prach_lane-route`` (no overflow, no router
+       violation) and the routing check of the lane's whole sign-off run;
+       record ``runs/lane_slvt_and_grid.rst``
    * - S1
      - Back-to-back drains after a report stall. A drain of offset 250 read
        lags 250 to 255 before the previous drain wrote them back, losing that
