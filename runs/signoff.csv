@@ -1,4 +1,23 @@
 name,figure,value
+merlin_prach,bench_cycles,74307
+merlin_prach,bench_idle_end_ns,51242.2
+merlin_prach,bench_idle_start_ns,47104.6
+merlin_prach,bench_root_cycles,512
+merlin_prach,bench_workload_end_ns,46966.7
+merlin_prach,bench_workload_start_ns,464.928
+merlin_prach,cell_area_um2,4825.27
+merlin_prach,core_area_um2,205276
+merlin_prach,die_area_um2,207266
+merlin_prach,excepted_endpoints,2987
+merlin_prach,exceptions,16
+merlin_prach,hold_slack_ns,0.010139
+merlin_prach,max_delays_ns,13.1896
+merlin_prach,period_ns,0.6896
+merlin_prach,power_mw,798.257
+merlin_prach,setup_slack_ns,0.010405
+merlin_prach,synth_cells,18854
+merlin_prach,timed_endpoints,25678
+merlin_prach,wire_length_um,428523
 prach_lane,bench_cycles,74307
 prach_lane,bench_idle_end_ns,51242.2
 prach_lane,bench_idle_start_ns,47104.6

@@ -52,7 +52,20 @@ row, since removed).
 Top
 ===
 
-``signoff run signoff/merlin_prach.toml -j 4 --record``. The failing items:
+``signoff run signoff/merlin_prach.toml -j 4 --record``: SIGNOFF FAIL, 21
+checks passed (DRC among them, 0 violations beyond the stock markers, after
+6,479 s), and equiv, rtl, structure, crossings, ir, slack, clocks and levels
+failed. Register paths meet: setup +10.4 ps at SS, hold +10.1 ps at FF,
+scan_shift setup +4,543 ps. Coverage of the top's bench reads 94.3% lines
+and 93.3% branches; 18,854 synthesized and 34,973 placed cells; 798 mW with
+the macros and lanes, 10.2 mW of it in the top's own cells.
+
+``structure`` failed on ten AHB-Lite inputs that no logic reads
+(``haddr[1:0]``, ``hburst``, ``hprot``, ``htrans[0]``). The register file
+takes word-aligned 32-bit words alone and tells a transfer by ``htrans[1]``,
+so these are now listed under ``[[allow]]`` with that reason, and
+``--only structure`` passes (7 of 7). ``levels`` fails because the lane's
+own run is FAIL. The other failing items:
 
 ::
 

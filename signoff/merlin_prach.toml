@@ -42,6 +42,14 @@ sdc = ["constraints/merlin_prach.sdc"]
 name = "scan_shift"
 sdc = ["constraints/merlin_prach.sdc"]
 
+# The register file takes 32-bit words alone, answers every burst and
+# protection type alike, and tells a transfer (NONSEQ, SEQ) from none (IDLE,
+# BUSY) by htrans[1], so these AHB-Lite inputs reach no logic.
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "word-aligned 32-bit registers; burst and protection information is not used by the slave, and htrans[1] alone marks a transfer"
+
 # configuration, hclk to core_clk
 [[crossing]]
 scheme = "synchroniser"
