@@ -17,8 +17,29 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A register named in early_clock_cells takes its clock from the input of its
+# leaf buffer, one buffer ahead of the leaf.
+proc lead_clocks {patterns} {
+  foreach pattern $patterns {
+    foreach inst [get_cells -quiet $pattern] {
+      set clock_pin [[[ord::get_db_block] findInst [get_name $inst]] findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set buffer ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+      }
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+      set upper [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      puts "eco: [get_name $inst] clocked from [$upper getName], above [$leaf getName]"
+    }
+  }
+}
+
 remove_fillers
 global_route -start_incremental
+if {[info exists early_clock_cells]} { lead_clocks $early_clock_cells }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 trim_slvt $slvt_share_limit

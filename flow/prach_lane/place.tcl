@@ -22,7 +22,9 @@ set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_output
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 50
+# Every failing end is taken on: under 100% the repair also leaves out the
+# closing of ends within reach that the design-loaded settings ask for.
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 

@@ -31,3 +31,11 @@ set clock_layers M4-M6
 
 # scan
 set scan_chains 8
+
+# eco
+# The clock-enable and reset registers hang on the ungated branch, whose delay
+# chain matches the gated registers' latency on estimated wires. Routed, it
+# came 27 ps after the mean arrival at the port registers (35 ps at sign-off,
+# against 34 ps allowed), so the ECO stage moves these two one buffer earlier.
+# Moved before routing, they changed the tree and repair and cost 12 ps.
+set early_clock_cells {u_ctrl.clk_en_q* u_ctrl.rst_n_q*}
