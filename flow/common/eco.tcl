@@ -41,11 +41,13 @@ remove_fillers
 global_route -start_incremental
 if {[info exists early_clock_cells]} { lead_clocks $early_clock_cells }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set eco_margin $setup_margin
+if {[info exists eco_setup_margin]} { set eco_margin $eco_setup_margin }
+repair_timing -setup -setup_margin $eco_margin
 trim_slvt $slvt_share_limit
 set_dont_use {*_ASAP7_75t_SL}
-repair_timing -setup -setup_margin $setup_margin
-spend_slvt $slvt_share_limit
+repair_timing -setup -setup_margin $eco_margin
+spend_slvt $slvt_share_limit $eco_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

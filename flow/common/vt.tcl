@@ -62,13 +62,13 @@ proc trim_slvt {share_limit} {
   }
 }
 
-# Cells of failing paths go to SLVT, worst paths first, while the share
-# stays under the limit.
-proc spend_slvt {share_limit} {
+# Cells of paths under the target slack go to SLVT, worst paths first, while
+# the share stays under the limit.
+proc spend_slvt {share_limit {target_ps 0}} {
   lassign [slvt_count] cells slvt
   set budget [expr {int(floor($share_limit * $cells)) - $slvt}]
   for {set round 1} {$round <= 12 && $budget > 0} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $target_ps -sort_by_slack]
     if {![llength $ends]} { break }
     set swapped 0
     foreach path_end $ends {
@@ -83,7 +83,7 @@ proc spend_slvt {share_limit} {
         incr budget -1
       }
     }
-    report_slvt "round $round, [llength $ends] failing ends, $swapped cells to SLVT"
+    report_slvt "round $round, [llength $ends] ends under $target_ps ps, $swapped cells to SLVT"
     if {!$swapped} { break }
   }
 }

@@ -39,3 +39,9 @@ set scan_chains 8
 # against 34 ps allowed), so the ECO stage moves these two one buffer earlier.
 # Moved before routing, they changed the tree and repair and cost 12 ps.
 set early_clock_cells {u_ctrl.clk_en_q* u_ctrl.rst_n_q*}
+
+# The top reads the lane from timing views written without a driver on the
+# clock port, and there the routed lane's worst path stood 1.1 ps below its
+# own run (minimum period 689.82 ps against 689.6). The ECO repair keeps a
+# few ps in hand for that.
+set eco_setup_margin 3
