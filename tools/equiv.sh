@@ -23,9 +23,7 @@ if [ "$kind" = layout ]; then reference=(--remove-port scan_out); fi
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" "${reference[@]}" \
   -o "$job/in/ref.v" --findings "$job/in/findings.txt" $SOURCES > "$job/ref.log" 2>&1
 if [ "$kind" = layout ]; then
-  blocks=()
-  for box in $BLACKBOXES; do blocks+=(--block "$box"); done
-  python3 tools/equiv_netlist.py "$netlist" "$job/in/net.v" --port scan_out "${blocks[@]}"
+  python3 tools/equiv_netlist.py "$netlist" "$job/in/net.v" --port scan_out
 else
   cp "$netlist" "$job/in/net.v"
 fi

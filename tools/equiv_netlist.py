@@ -6,7 +6,6 @@ parser = argparse.ArgumentParser(description="functional copy of a layout netlis
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--port", action="append", default=[], help="output port to take off")
-parser.add_argument("--block", action="append", default=[], help="hardened block whose scan_in is tied low")
 parser.add_argument("--drop", default=r"(TAPCELL|FILLER|DECAP)\w*", help="masters of cells without logic")
 args = parser.parse_args()
 
@@ -20,13 +19,6 @@ for port in args.port:
     text, count = re.subn(r"\boutput\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;", r"wire \1" + port + ";", text)
     if count != 1:
         raise SystemExit(f"equiv_netlist: no output declaration of {port}")
-
-for block in args.block:
-    def tie(match):
-        return re.sub(r"\.scan_in\((\{[^}]*\}|[^)]*)\)", ".scan_in(8'b0)", match.group(0))
-    text, count = re.subn(r"\b" + re.escape(block) + r"\s+\S+\s*\(.*?\);", tie, text, flags=re.S)
-    if not count:
-        raise SystemExit(f"equiv_netlist: no instance of {block}")
 
 text, dropped = re.subn(r"^\s*" + args.drop + r"\s+\S+\s*\([^;]*\);\n", "", text, flags=re.M)
 open(args.output, "w").write(text)
