@@ -116,9 +116,6 @@ if {$mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from $core_reset
   # no hold check on the asynchronous core reset, as above
   set_false_path -hold -from $core_reset
-  # The test bypass of the reset synchronizer is off in func, so core_rst_n
-  # does not reach the ready and valid outputs.
-  set_false_path -from $core_reset -to [get_ports {prach_ready report_valid}]
 } else {
   # shift, every interface at a quarter of the period
   port_budget $core_outside 2500 [concat $prach_inputs $report_inputs $core_scan_inputs $test_inputs] \

@@ -685,10 +685,11 @@ routed on M6 and M7.
 The top routes signals on M2 to M7 and joins the lanes' pins from M7; M8 and
 M9 carry the grid alone. The grid's M9 straps stand every 25 um for each
 rail, and sign-off feeds them at bumps on a 50 um pitch per rail, with VSS
-25 um from VDD in y. Scan has eight core chains, each threading a band of
-the top's core flops as a loop from the centre and then chain k of every
-lane, and one fabric chain of the ``hclk`` flops, which begins at the
-synchronizers' first stages so that it never ends on one.
+25 um from VDD in y. Scan has eight core chains and one fabric chain of the
+``hclk`` flops. Core chain k runs through chain k of every lane, as the RTL
+connects them, and then through a band of the top's core flops as a loop from
+the centre to ``scan_out[k]``. Every band begins at its synchronizers' first
+stages, so that no chain ends on one.
 
 RTL freeze
 ==========
@@ -702,7 +703,14 @@ and that reason goes into its commit. Since the freeze, two failing cases
 changed the ingress: ``release_edge`` (a first beat in the edge of a copy's
 release pulse went into the copy still being read) and ``double_close`` (two
 rejected last occasions closed by one first beat were counted as one
-against the end queue). The derived outline above (die
+against the end queue). Two items of the top's first whole sign-off run
+changed the top. The lanes' scan inputs are chained in the RTL as the layout
+stitches them, because the equivalence and RTL checks compare every lane
+input. The test bypass of ``reset_sync`` is written as two kept terms, a
+functional one gated by ``test_mode`` low and a test one gated by it high,
+because synthesis had merged the bypass into one gate whose consensus term
+kept ``core_rst_n`` in the reset cone in ``func`` (crossings). The derived
+outline above (die
 538.70 x 384.75 um, 207,265 um2) is the one that the layout of this RTL
 holds.
 

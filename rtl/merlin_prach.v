@@ -41,8 +41,10 @@ module merlin_prach (
   output [8:0]   scan_out
 );
 
-  // Scan chains are stitched into the netlist after synthesis.
-  assign scan_out = 9'd0;
+  // scan chains
+  wire [31:0] lane_scan_out;
+
+  assign scan_out = {1'b0, lane_scan_out[31:24]};
 
   // core reset
   wire core_reset;
@@ -261,18 +263,13 @@ module merlin_prach (
   wire [3:0]   drain_valid;
   wire [127:0] drain_data;
 
-  // lane chains join the top segments when scan is inserted
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [31:0]  lane_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   prach_lane u_lane0 (
     .core_clk         (core_clk),
     .rst_n            (lane_rst_n),
     .clk_en           (lane_clk_en),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (8'd0),
+    .scan_in          (scan_in[7:0]),
     .scan_out         (lane_scan_out[7:0]),
     .in_valid         (lane_in_valid),
     .in_copy          (lane_in_copy),
@@ -299,7 +296,7 @@ module merlin_prach (
     .clk_en           (lane_clk_en),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[7:0]),
     .scan_out         (lane_scan_out[15:8]),
     .in_valid         (lane_in_valid),
     .in_copy          (lane_in_copy),
@@ -326,7 +323,7 @@ module merlin_prach (
     .clk_en           (lane_clk_en),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[15:8]),
     .scan_out         (lane_scan_out[23:16]),
     .in_valid         (lane_in_valid),
     .in_copy          (lane_in_copy),
@@ -353,7 +350,7 @@ module merlin_prach (
     .clk_en           (lane_clk_en),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[23:16]),
     .scan_out         (lane_scan_out[31:24]),
     .in_valid         (lane_in_valid),
     .in_copy          (lane_in_copy),

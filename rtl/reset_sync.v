@@ -14,6 +14,12 @@ module reset_sync (
     .q   (reset_n_synced)
   );
 
-  assign reset = test_mode ? !reset_n_in : !reset_n_synced;
+  // functional and test terms
+  (* keep *) wire functional_reset;
+  (* keep *) wire test_reset;
+
+  assign functional_reset = !reset_n_synced && !test_mode;
+  assign test_reset = !reset_n_in && test_mode;
+  assign reset = functional_reset || test_reset;
 
 endmodule

@@ -88,23 +88,19 @@ scheme = "synchroniser"
 from = ["u_reset_sync.u_sync.stage2"]
 reason = "core reset level, shown to the fabric side through reset_fabric_sync"
 
+# Only func is searched, since scan_shift shifts the chains alone. The test
+# bypass of reset_sync is a separate term that test_mode holds off in func.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core reset, asserted at any time and passed on both edges by reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses reset_sync in shift, so the core reset is a plain input timed on core_clk"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[8]", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains, lanes included, are stitched after a first placement"
+reason = "scan flip-flops are swapped in after the floorplan, and after a first placement the top's core flops are stitched into each core chain behind the lanes and the hclk flops into the fabric chain"
 
 # Bumps stand on a 50 um pitch per rail, VSS offset by 25 um in y from VDD,
 # each on the M9 strap of its net.

@@ -135,20 +135,6 @@ proc thread_segment {previous flops} {
   return $previous
 }
 
-# passes a chain through a hardened block's own chain
-proc thread_block {previous inst input output} {
-  set scan_input [$inst findITerm $input]
-  if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
-  $scan_input connect $previous
-  set scan_output [$inst findITerm $output]
-  set net [$scan_output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string map {[ _ ] {}} $output]"]
-    $scan_output connect $net
-  }
-  return $net
-}
-
 # Splits the flops into bands of equal count from south to north, one a chain.
 proc scan_bands {flops count} {
   set placed [lsort -integer -index 1 [lmap flop $flops { concat [flop_centre $flop] $flop }]]

@@ -5,12 +5,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # reset synchronizer
-# core_rst_n leaves the synchronizer for prach_ready at the west edge (280 ps
-# outside) and report_valid at the east edge (380 ps outside) through one gate
-# each, on M6 and M7 at about 0.35 ps a micron. The synchronizer stands where
-# both keep equal slack, half the difference of the budgets east of the centre.
-# The gate that forms core_reset stands beside it, since the placer would
-# otherwise pull it to the middle of the reset pins that it drives.
+# The synchronized reset leaves for prach_ready at the west edge (280 ps
+# outside) and report_valid at the east edge (380 ps outside) through the gate
+# of its functional term and one gate each, on M6 and M7 at about 0.35 ps a
+# micron. The synchronizer stands where both keep equal slack, half the
+# difference of the budgets east of the centre. The functional term's gate
+# stands beside it, since the placer would otherwise pull it towards the gate
+# that forms core_reset and the reset pins behind that.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reset_x [expr {round(([[$block getDieArea] xMax] / double($dbu) / 2 + $reset_offset) * $dbu)}]
@@ -72,27 +73,33 @@ proc thread_in_order {previous flops} {
   return $previous
 }
 
-# Core chain k runs through a band of the top's core flops and then through
-# chain k of every lane; the fabric chain holds the hclk flops alone.
+# The synchronizers' first stages lead their band, so that no chain ends on
+# one.
+proc band_order {flops centre_x} {
+  set first_stages {}
+  set others {}
+  foreach flop $flops {
+    if {[string match *_sync.stage1* [$flop getName]]} { lappend first_stages $flop } else { lappend others $flop }
+  }
+  concat $first_stages [centre_loop $others $centre_x]
+}
+
+# Core chain k runs through chain k of every lane, as the RTL wires them, and
+# then through a band of the top's core flops to scan_out[k]. The fabric chain
+# holds the hclk flops alone.
 set lanes [lsort [lmap inst [get_cells -filter "ref_name == prach_lane" *] { get_name $inst }]]
+set last_lane [$block findInst [lindex $lanes end]]
 set bands [scan_bands [scan_flops core_clk] $core_chains]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set net [thread_in_order [port_net "scan_in\[$chain\]"] [centre_loop [lindex $bands $chain] $centre_x]]
-  foreach lane $lanes {
-    set net [thread_block $net [[ord::get_db_block] findInst $lane] "scan_in\[$chain\]" "scan_out\[$chain\]"]
-  }
+  # Synthesis leaves the last lane's output on the port's own net. That net
+  # takes the lane's name, since the port moves to the band's last flop.
+  set net [[$last_lane findITerm "scan_out\[$chain\]"] getNet]
+  if {[llength [$net getBTerms]]} { $net rename "[$last_lane getName]_scan_out$chain" }
+  set net [thread_in_order $net [band_order [lindex $bands $chain] $centre_x]]
   connect_scan_output "scan_out\[$chain\]" $net
 }
 
-# The synchronizers' first stages lead the fabric chain, so that it never ends
-# on one.
-set first_stages {}
-set fabric_flops {}
-foreach flop [scan_flops hclk] {
-  if {[string match *_sync.stage1* [$flop getName]]} { lappend first_stages $flop } else { lappend fabric_flops $flop }
-}
-set net [thread_in_order [port_net "scan_in\[$fabric_chain\]"] $first_stages]
-set net [thread_in_order $net [centre_loop $fabric_flops $centre_x]]
+set net [thread_in_order [port_net "scan_in\[$fabric_chain\]"] [band_order [scan_flops hclk] $centre_x]]
 connect_scan_output "scan_out\[$fabric_chain\]" $net
 report_chains $pnr_dir/scan_chains.txt
 
