@@ -2,7 +2,7 @@
 
 # Three port paths span half the die on a single net: the core reset leaves
 # the synchronizer for prach_ready at the west edge and report_valid at the
-# east edge through one gate each, and report_ready enters at the east edge
+# east edge through two gates each, and report_ready enters at the east edge
 # for the final-beat flags that the scheduler reads at the hub. On M2 to M4
 # such a span costs about 0.8 ps a micron and the port budgets do not hold,
 # so these nets keep to M6 and M7, where repeated wire costs about 0.33 ps a
@@ -42,5 +42,5 @@ dict set tool_options clock_tree_synthesis {-max_skew 25 -max_slew 60 -no_invert
 
 proc hook_clock_tree_built {} {
   repair_clock_tree -max_skew 25 -max_slew 60
-  lead_clocks $::early_clock_cells
+  lead_clocks $::lead_clock_cells
 }
