@@ -29,3 +29,8 @@ lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) every Vt in repair,eco,1.4,0.0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) no SLVT in repair,eco,-24.0,-0.401,8.6,0,0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) M5 over macros at 2.09 um,eco,-19.8,-4.710,10.5,0,0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) ECO trim to 24% SLVT,eco,0.4,0.0,11.5,0,0,21209
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) repair of every failing end,place,-30.1,-0.490,,,,21113
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved at the tree stage,eco,-11.3,-0.207,11.2,0,0,
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved in the ECO stage,eco,0.9,0.0,11.2,0,0,
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,eco,3.3,0.0,13.1,0,0,
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16277
