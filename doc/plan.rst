@@ -683,9 +683,10 @@ routed on M6 and M7.
      - M5 and M7
 
 The top routes signals on M2 to M7 and joins the lanes' pins from M7; M8 and
-M9 carry the grid alone. The grid's M9 straps stand every 25 um for each
-rail, and sign-off feeds them at bumps on a 50 um pitch per rail, with VSS
-25 um from VDD in y. Scan has eight core chains and one fabric chain of the
+M9 carry the grid alone. M8 and M9 straps are 2 um wide, every 6.0 um and
+6.25 um for each rail, and eight M7 pairs stand over each lane's centre
+column. Sign-off feeds M9 at 16 um bump pads on a 50 um pitch per rail, with
+VSS 25 um from VDD in y (``doc/integration.rst``). Scan has eight core chains and one fabric chain of the
 ``hclk`` flops. Core chain k runs through chain k of every lane, as the RTL
 connects them, and then through a band of the top's core flops as a loop from
 the centre to ``scan_out[k]``. Every band begins at its synchronizers' first
