@@ -72,10 +72,12 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 # memory grid
-# Three pairs of M5 straps cross each 8.36 um macro's M4 rails, one pair
-# astride its centre, where the analysis draws the macro's current.
+# Wider M5 straps every 2.09 um over the macros took the worst macro from
+# 10.8 to 9.0 mV, but an accumulator read path then missed setup by 17 ps at
+# sign-off, as such straps had cost the lane's memory paths 20 ps, so the
+# straps stay thin.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid memory -layer M5 -width 0.312 -spacing 0.072 -pitch 2.09 -offset 1.898 -number_of_straps 3
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 4.18 -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 
