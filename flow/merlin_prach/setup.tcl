@@ -108,3 +108,9 @@ proc lead_clocks {patterns} {
     }
   }
 }
+
+# eco
+# Sign-off extraction reads the accumulator's SRAM read paths some 10 ps
+# slower than the router's (-9.5 ps at sign-off against +0.2 ps in the
+# flow), so the ECO repair keeps that much in hand.
+set eco_setup_margin 10
