@@ -81,9 +81,9 @@ SRAM at its M4 rails.
      - 5.4
      - spine
    * - M5
-     - 0.312
-     - 2.09, three pairs
-     - over each ``fakeram7_256x32``, one pair astride its centre
+     - 0.12
+     - 4.18
+     - over each ``fakeram7_256x32``
    * - M6
      - 0.288
      - 5.4
@@ -174,9 +174,10 @@ the lanes' VSS drop was 12.8 mV. The 6.25 um pitch and its phase bring it
 to 7.2 mV.
 
 An SRAM draws 5.7 mW (3.7 mW from Liberty and the 2 mW above) on 56 M4
-rails per rail, taken at its centre. With the rest of the grid unchanged,
-the three M5 pairs over each macro took the worst macro from 10.8 mV to
-9.0 mV.
+rails per rail, taken at its centre. Three M5 pairs of 0.312 um every
+2.09 um over each macro took the worst macro from 10.8 mV to 9.0 mV, but an
+accumulator read path then missed setup by 17 ps at sign-off, so the
+macros keep straps of 0.12 um every 4.18 um.
 
 .. list-table:: Static drop in the sign-off analysis (TT, 0.7 V)
    :header-rows: 1
@@ -189,10 +190,14 @@ the three M5 pairs over each macro took the worst macro from 10.8 mV to
      - 20.7% (145 mV)
      - 18.7% (131 mV)
      - lane centre columns
-   * - the grid above, 16 um pads
+   * - the grid above with wider M5 over the macros, 16 um pads
      - 1.46% (10.2 mV)
      - 1.11% (7.8 mV)
      - ``u_lane3`` centre for VDD, ``u_accumulator.u_bank_7_1`` for VSS
+   * - the grid above, 16 um pads
+     - 1.52% (10.6 mV)
+     - 1.30% (9.1 mV)
+     - ``u_accumulator.u_bank_1_0`` for VDD, ``u_accumulator.u_bank_7_1`` for VSS (top of 0d4d752)
 
-With the lane's own 0.975% (VDD) and 0.916% (VSS), the rails drop 2.44% and
-2.03% in all.
+With the lane's own 0.975% (VDD) and 0.916% (VSS), the rails drop 2.50% and
+2.22% in all.

@@ -34,3 +34,9 @@ lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved at t
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved in the ECO stage,eco,0.9,0.0,11.2,0,0,
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,eco,3.3,0.0,13.1,0,0,
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16277
+signoff_second_pass,merlin_prach,top RTL (44732f3) with the 46020f1 lane,place,12.0,0.0,,,,158491
+signoff_second_pass,merlin_prach,top RTL (44732f3) wide M5 over SRAMs (b2e7b68),sign-off SS/FF extracted,-17.4,,,0,0,
+signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),eco,0.2,0.0,13.4,0,0,
+signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),sign-off SS/FF extracted,-9.5,-0.017,,0,0,
+signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),eco,10.1,0.0,13.4,0,0,
+signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),sign-off SS/FF extracted,1.0,0.0,13.3,0,0,
