@@ -78,7 +78,12 @@ The lead for the reset synchronizer climbs the tree until the estimated
 arrival is 25 ps ahead of its own leaf. On the tree of an earlier top
 (``build/flowdev`` trial of e39271d) that took two levels and the clocks
 check passed; on this tree it took three and came 57 ps ahead of the port
-registers' mean once routed. The lead has to aim at that mean. The
+registers' mean once routed. A trial that aimed the repeater 15 ps ahead of
+the estimated port-register mean (at most 25 ps) came 61.9 ps ahead once
+routed, with setup +14.6 ps (``--only slack,clocks`` on a trial layout, not
+committed): at the tree stage the estimates of this branch differ from the
+routed arrivals by 60 to 100 ps, so the lead has to be set in the ECO stage
+on routed arrivals, as the lane's port registers are. The
 gate-level failure is one start state of one run, 30 cycles after the start,
 and has not been diagnosed. Both are listed in ``signoff/pending``.
 
