@@ -87,8 +87,10 @@ on routed arrivals, as the lane's port registers are. The
 gate-level failure is one start state of one run, 30 cycles after the start,
 and has not been diagnosed. Both are listed in ``signoff/pending``.
 
-Not finished when this record was written: the top's DRC, mutants and level
-checks of this run, and its record in ``runs/signoff.csv``. Not run again on
+The run's mutant check passed. Its DRC and level checks had not finished
+when the run was stopped to land the work, so it wrote no verdict and no
+row in ``runs/signoff.csv``; the top's last DRC pass is that of the first
+pass (7ee8b4e), on the old grid. Not run again on
 these layouts: idle power (last figure on b16f1a8 and 7ee8b4e).
 
 Own checks on these layouts: scan shift passes through all nine chains
