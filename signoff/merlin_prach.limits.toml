@@ -71,3 +71,14 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_root_cycles"
 max = 512
+
+# outline at RTL freeze: lanes at 63% utilization, 2x2 around the spine, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 212000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45

@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "bench_root_cycles"
 max = 512
+
+# lane outline at RTL freeze: 63% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 37500
