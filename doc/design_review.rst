@@ -7,7 +7,9 @@ and worked from the requirements and the plan alone. They worked concrete
 cases through it, recomputed its budgets, and reported only faults they could
 show with a failing case. A second review of the corrected plan added the
 cases S1 to S5. The plan and the specification were corrected for every row
-marked fixed.
+marked fixed. The core reset's third register stage, added after the RTL
+freeze, was reviewed the same way from the requirements, the plan and the
+change alone (rows C1 to C4).
 
 Bench runs are named by their plusargs (``test=NAME``); cases are the
 generated test cases of the same name.
@@ -186,3 +188,40 @@ generated test cases of the same name.
        the logic behind them enter reset on the same edge, and the minimum
        reset length counts the synchronizer.
      - run ``test=core_reset`` (outputs sampled before every edge)
+   * - C1
+     - The layout still fixed the synchronizer 143 um east of the centre and
+       clocked its second stage one buffer early, for port paths that now
+       start at the copies, so the early clock that the change removes would
+       have stayed.
+     - medium
+     - Fixed. The fixed placement and the early clock were taken out of the
+       top's flow; the copies are ordinary leaves placed by the placer.
+     - the top's whole sign-off run (``clocks``, port skew at
+       ``ready_reset`` and ``report_reset``)
+   * - C2
+     - The added stage moves reset entry and exit by one edge each but does
+       not change the reset's width: at 15, 16 and 17 cycles the top and
+       every lane see exactly as many reset edges as before, and the fabric
+       handshakes recover from 4 cycles on in both versions.
+     - low
+     - None. The minimum stays at 17 ``core_clk`` cycles, one more than
+       before, so that the stated length still counts every register stage
+       between ``core_rst_n`` and the logic.
+     - runs ``test=core_reset`` and ``test=both_resets`` at 17 cycles
+   * - C3
+     - From a random power-up state the three copies differ for one edge,
+       so ``prach_ready`` or ``report_valid`` can be high while the logic
+       behind them is in reset, before any reset has been applied.
+     - low
+     - The interface specification states that both ports are undefined
+       until the core enters its first reset.
+     - gate-level runs from random starts (the bench's port checks start at
+       the first reset)
+   * - C4
+     - In test mode the logic's reset follows ``core_rst_n`` one edge later,
+       through a scan flip-flop.
+     - none
+     - None. The copies are scan flip-flops, so ATPG loads the reset by
+       shift; the bypass still keeps ``core_rst_n`` out of the functional
+       reset cone.
+     - sign-off ``crossings`` and the scan shift simulation

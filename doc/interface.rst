@@ -425,9 +425,9 @@ Resets
      - Minimum length
      - Effect
    * - ``core_rst_n`` alone
-     - 16 ``core_clk`` cycles and 4 ``hclk`` cycles
+     - 17 ``core_clk`` cycles and 4 ``hclk`` cycles
      - If edge F is the first to sample ``core_rst_n`` low, the core is in
-       reset from edge F + 2; it leaves reset two edges after the rise is
+       reset from edge F + 3; it leaves reset three edges after the rise is
        sampled.
        Occasions, roots, jobs and reports in flight are dropped,
        ``prach_ready`` and ``report_valid`` are low from the edge the core
@@ -448,6 +448,10 @@ Resets
    * - both
      - the longer of the two
      - as both of the above
+
+After power-up ``prach_ready`` and ``report_valid`` are undefined until the
+core enters its first reset (edge F + 3), so the front end and the report
+sink must not count a transfer before then.
 
 A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served
 normally. After ``core_rst_n`` rises, AHB accesses are served at once;

@@ -562,12 +562,18 @@ The modes are ``func`` and ``scan_shift``. Constraints are written in ps and
 fF.
 
 ``core_rst_n`` is synchronized on both edges by ``reset_sync`` (two
-flip-flops on ``core_clk``), so the core enters and leaves reset on a clock
-edge and ``prach_ready`` and ``report_valid`` fall on the same edge as the
-logic behind them. Functional flip-flops have no asynchronous reset, because
-ASAP7's scan flip-flops have none. The lanes take a registered synchronous
-reset from the top, with their clocks forced on during reset. In test mode
-``test_mode`` bypasses the synchronizer.
+flip-flops on ``core_clk``) and registered once more in three copies: one
+for the logic, one beside the west ports for ``prach_ready`` and one beside
+the east ports for ``report_valid``. The core therefore enters and leaves
+reset on a clock edge, the ports fall on the same edge as the logic behind
+them, and each port register is an ordinary leaf of the clock tree near its
+own edge. A single register driving both edges would need its clock well
+ahead of the other port registers, which breaks the port skew limit.
+Functional flip-flops have no asynchronous reset, because ASAP7's scan
+flip-flops have none. The lanes take a registered synchronous reset from the
+top, with their clocks forced on during reset. In test mode ``test_mode``
+bypasses the synchronizer, and the three copies are ordinary scan flip-flops,
+so the core reset is loaded by shift like any other register.
 
 ``hresetn`` follows the AHB convention: it is released in step with
 ``hclk``, and the fabric domain uses it directly as a synchronous reset, so a
@@ -660,11 +666,11 @@ weight, the peak search and the report stream fill the rest of the east half
 and the east column up to the report pins. A die of 1.25:1 without side
 columns does not hold this row beside the hub.
 
-The reset synchronizer and the gate that forms ``core_reset`` are fixed
-143 um east of the centre, where the paths to ``prach_ready`` (280 ps
-outside) and ``report_valid`` (380 ps outside) keep equal slack. These paths,
-``report_ready`` into the final-beat flags and the memories' data nets are
-routed on M6 and M7.
+The reset synchronizer is placed freely. Its copies for ``prach_ready`` and
+``report_valid`` are ordinary registers that the placer pulls towards their
+ports, so no reset register clocks ports at both edges. The path from
+``report_ready`` into the final-beat flags and the accumulator memories' data
+nets are routed on M6 and M7.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -710,7 +716,12 @@ stitches them, because the equivalence and RTL checks compare every lane
 input. The test bypass of ``reset_sync`` is written as two kept terms, a
 functional one gated by ``test_mode`` low and a test one gated by it high,
 because synthesis had merged the bypass into one gate whose consensus term
-kept ``core_rst_n`` in the reset cone in ``func`` (crossings). The derived
+kept ``core_rst_n`` in the reset cone in ``func`` (crossings). The core
+reset gained its third register stage, copied for the west ports, the east
+ports and the logic, because the top's whole sign-off run read 57.3 ps of
+port skew at the synchronizer's second stage (clock 295 ps against a port
+register mean of 353 ps at SS), which drove ports at both edges and needed
+an early clock. The derived
 outline above (die
 538.70 x 384.75 um, 207,265 um2) is the one that the layout of this RTL
 holds.

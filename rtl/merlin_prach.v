@@ -47,14 +47,27 @@ module merlin_prach (
   assign scan_out = {1'b0, lane_scan_out[31:24]};
 
   // core reset
-  wire core_reset;
+  wire core_reset_synced;
 
   reset_sync u_reset_sync (
     .clk        (core_clk),
     .reset_n_in (core_rst_n),
     .test_mode  (test_mode),
-    .reset      (core_reset)
+    .reset      (core_reset_synced)
   );
+
+  // The west and east ports each take the reset from a copy of their own,
+  // so that every port register is an ordinary leaf beside its ports. The
+  // copies and the logic's reset change on the same edge.
+  (* keep *) reg core_reset;
+  (* keep *) reg ready_reset;
+  (* keep *) reg report_reset;
+
+  always @(posedge core_clk) begin
+    core_reset <= core_reset_synced;
+    ready_reset <= core_reset_synced;
+    report_reset <= core_reset_synced;
+  end
 
   // registers and crossings
   wire [183:0] cfg_vector_0;
@@ -140,6 +153,7 @@ module merlin_prach (
   prach_ingress u_ingress (
     .clk                   (core_clk),
     .reset                 (core_reset),
+    .ready_reset           (ready_reset),
     .prach_valid           (prach_valid),
     .prach_data            (prach_data),
     .prach_first           (prach_first),
@@ -492,6 +506,6 @@ module merlin_prach (
   );
 
   // The port shows no beat from the edge the core enters reset.
-  assign report_valid = report_valid_q & ~core_reset;
+  assign report_valid = report_valid_q & ~report_reset;
 
 endmodule

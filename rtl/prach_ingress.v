@@ -1,6 +1,7 @@
 module prach_ingress (
   input          clk,
   input          reset,
+  input          ready_reset,
 
   input          prach_valid,
   input  [511:0] prach_data,
@@ -51,7 +52,7 @@ module prach_ingress (
   reg [1:0]  buffered_q;
   reg        occasion_ok_q;
 
-  wire accept = prach_valid & prach_ready;
+  wire accept = prach_valid & ready_q & ~reset;
   wire first_beat = accept & prach_first;
   wire next_beat = accept & ~prach_first & open_q;
   wire take_now = next_beat & prach_last & (count_q == BEATS - 8'd1) & occasion_ok_q;
@@ -98,7 +99,8 @@ module prach_ingress (
     end
   end
 
-  assign prach_ready = ready_q & ~reset;
+  // ready_reset is a copy of reset kept beside the port
+  assign prach_ready = ready_q & ~ready_reset;
 
   // west-edge registers
   reg         w_valid;

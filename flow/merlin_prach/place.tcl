@@ -4,39 +4,6 @@ load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
-# reset synchronizer
-# The synchronized reset leaves for prach_ready at the west edge (280 ps
-# outside) and report_valid at the east edge (380 ps outside) through the gate
-# of its functional term and one gate each, on M6 and M7 at about 0.35 ps a
-# micron. The synchronizer stands where both keep equal slack, half the
-# difference of the budgets east of the centre. The functional term's gate
-# stands beside it, since the placer would otherwise pull it towards the gate
-# that forms core_reset and the reset pins behind that.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reset_x [expr {round(([[$block getDieArea] xMax] / double($dbu) / 2 + $reset_offset) * $dbu)}]
-set reset_y [expr {[tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "prach_lane" ? [[$inst getBBox] yMax] : [continue]} }]] + round($reset_row_offset * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {$reset_y < [$box yMin] || $reset_y >= [$box yMax] || $reset_x < [$box xMin] || $reset_x >= [$box xMax]} continue
-  set site [[$row getSite] getWidth]
-  set x [expr {[$box xMin] + (($reset_x - [$box xMin]) / $site) * $site}]
-  set reset_cells [lmap inst [$block getInsts] { expr {[string match u_reset_sync.* [$inst getName]] ? $inst : [continue]} }]
-  foreach iterm [[[[$block findInst {u_reset_sync.u_sync.stage2$_DFF_P_}] findITerm QN] getNet] getITerms] {
-    set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || [$gate isFixed] || [string match SDF* [[$gate getMaster] getName]]} continue
-    lappend reset_cells $gate
-  }
-  foreach inst [lsort -unique $reset_cells] {
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-  }
-  break
-}
-
 # first placement, for the scan order
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
