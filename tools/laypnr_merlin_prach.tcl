@@ -1,14 +1,11 @@
 # top-level settings for the router, on top of the lane's in laypnr.tcl
 
-# Three port paths span half the die on a single net: the core reset leaves
-# the synchronizer for prach_ready at the west edge and report_valid at the
-# east edge through two gates each, and report_ready enters at the east edge
-# for the final-beat flags that the scheduler reads at the hub. On M2 to M4
-# such a span costs about 0.8 ps a micron and the port budgets do not hold,
-# so these nets keep to M6 and M7, where repeated wire costs about 0.33 ps a
-# micron. New buffers on them take the rule over.
+# report_ready enters at the east edge for the final-beat flags that the
+# scheduler reads at the hub, and the accumulator's read and write data span
+# the east half of the spine. On M2 to M4 such a span costs about 0.8 ps a
+# micron, so these nets keep to M6 and M7, where repeated wire costs about
+# 0.33 ps a micron. New buffers on them take the rule over.
 set long_port_paths {
-  {u_reset_sync.u_sync.stage2*} {prach_ready report_valid}
   {report_ready} {u_reports.final_taken*}
   {u_accumulator.u_bank_*} {u_accumulator.data_even* u_accumulator.data_odd*}
   {u_accumulator.write_data*} {u_accumulator.u_bank_*}
@@ -42,5 +39,4 @@ dict set tool_options clock_tree_synthesis {-max_skew 25 -max_slew 60 -no_invert
 
 proc hook_clock_tree_built {} {
   repair_clock_tree -max_skew 25 -max_slew 60
-  lead_clocks $::lead_clock_cells
 }
