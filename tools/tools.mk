@@ -8,6 +8,7 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 PNR_HOOKS := tools/laypnr.tcl
+TIMING_HOOKS := tools/laypnr_timing.tcl
 
 .PHONY: tools-present
 tools-present:
