@@ -87,7 +87,7 @@ $(FLAT_LIBERTY_DIR)/%.lib: $(KIT_STAMP)
 	@if cmp -s $(KIT_DIR)/lib/NLDM/$*.lib $@; then \
 	  echo "$*.lib: no clock gate condition to take out; check the kit's clock gate views"; rm $@; exit 1; fi
 
-flat_env = KIT_DIR=$(KIT_DIR) LIBERTY_DIR=$(FLAT_LIBERTY_DIR) PENDING_FILE=$(PENDING) \
+flat_env = KIT_DIR=$(KIT_DIR) LIBERTY_DIR=$(FLAT_LIBERTY_DIR) PENDING_FILE=$(PENDING) TIMING_HOOKS=$(TIMING_HOOKS) \
   TOP_NETLIST=$(1) TOP_SPEF=$(2) LANE_NETLIST=$(3) LANE_SPEF=$(4) TOP_SDC=$(5)
 
 check-flat-timing check-flat-timing-case: THREADS = $(CHECK_THREADS)

@@ -42,6 +42,12 @@ if {[catch {
   link_design merlin_prach
 } message]} { give_up "reading the netlists: $message" }
 
+# timer settings of the tool in use, so that it reads as sign-off does
+if {![info exists ::env(TIMING_HOOKS)] || ![file readable $::env(TIMING_HOOKS)]} {
+  give_up "no timing hook (TIMING_HOOKS) to read"
+}
+source $::env(TIMING_HOOKS)
+
 # lanes
 set lanes {}
 foreach inst [get_cells *] {
