@@ -204,9 +204,9 @@ generated test cases of the same name.
        every lane see exactly as many reset edges as before, and the fabric
        handshakes recover from 4 cycles on in both versions.
      - low
-     - None. The minimum stays at 17 ``core_clk`` cycles, one more than
-       before, so that the stated length still counts every register stage
-       between ``core_rst_n`` and the logic.
+     - None. The minimum is 17 ``core_clk`` cycles, one more than before,
+       so that the stated length still counts every register stage between
+       ``core_rst_n`` and the logic.
      - runs ``test=core_reset`` and ``test=both_resets`` at 17 cycles
    * - C3
      - From a random power-up state the three copies differ for one edge,

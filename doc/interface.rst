@@ -117,7 +117,8 @@ Ports
      - in
      - 1
      -
-     - test mode: reset synchronizer bypassed
+     - test mode: reset synchronizer bypassed (the core reset registers
+       after it stay, as scan flip-flops)
    * - ``scan_in[8:0]`` ``scan_out[8:0]``
      - in, out
      - 9
@@ -427,8 +428,8 @@ Resets
    * - ``core_rst_n`` alone
      - 17 ``core_clk`` cycles and 4 ``hclk`` cycles
      - If edge F is the first to sample ``core_rst_n`` low, the core is in
-       reset from edge F + 3; it leaves reset three edges after the rise is
-       sampled.
+       reset from edge F + 3 up to and including edge R + 2, where edge R
+       is the first to sample ``core_rst_n`` high.
        Occasions, roots, jobs and reports in flight are dropped,
        ``prach_ready`` and ``report_valid`` are low from the edge the core
        enters reset, counts restart at zero, and the next taken occasion of

@@ -224,13 +224,15 @@ module merlin_prach_tb;
   realtime core_fall_time;
 
   function automatic bit core_in_reset(input longint edge_number);
-    return core_fall_edge >= 0 && edge_number >= core_fall_edge + 2 &&
-           (core_rise_edge < 0 || edge_number <= core_rise_edge + 1);
+    return core_fall_edge >= 0 && edge_number >= core_fall_edge + 3 &&
+           (core_rise_edge < 0 || edge_number <= core_rise_edge + 2);
   endfunction
 
+  // A held report beat may vanish only from the edge the core enters reset. The edges
+  // between the sampled fall and that edge still follow the handshake.
   function automatic bit core_reset_near(input longint edge_number);
-    return core_fall_edge >= 0 && edge_number >= core_fall_edge &&
-           (core_rise_edge < 0 || edge_number <= core_rise_edge + 2);
+    return core_fall_edge >= 0 && edge_number >= core_fall_edge + 3 &&
+           (core_rise_edge < 0 || edge_number <= core_rise_edge + 3);
   endfunction
 
   // outputs of the core may only move on a core_clk rising edge
@@ -786,9 +788,9 @@ module merlin_prach_tb;
     core_fall_time = $realtime;
   endtask
 
-  // at least 16 core_clk cycles and 4 hclk cycles
+  // at least 17 core_clk cycles and 4 hclk cycles
   task automatic core_reset_hold(input int extra_cycles = 0);
-    while (core_edges < core_fall_edge + 15 + extra_cycles || $realtime - core_fall_time < 4.0 * HCLK_PERIOD)
+    while (core_edges < core_fall_edge + 16 + extra_cycles || $realtime - core_fall_time < 4.0 * HCLK_PERIOD)
       core_step();
   endtask
 
@@ -1411,6 +1413,10 @@ module merlin_prach_tb;
             while (report_valid_seen !== 1'b1)
               core_step();
             sink_ready_mode = READY_LOW;
+            // Beats of a repetition come about 130 cycles apart, so wait for the next one to be held.
+            core_step();
+            while (report_valid_seen !== 1'b1)
+              core_step();
             core_step(20);
           end
         endcase
@@ -1471,9 +1477,9 @@ module merlin_prach_tb;
     prach_valid = 1'b0;
     note($sformatf("first beat after core reset accepted %0d edges after the rise was sampled",
                    accept_edge - core_rise_edge));
-    if (accept_edge < core_rise_edge + 2 + 8)
+    if (accept_edge < core_rise_edge + 3 + 8)
       fail($sformatf("beat accepted %0d edges after the core left reset, before configuration and wake-up",
-                     accept_edge - core_rise_edge - 2));
+                     accept_edge - core_rise_edge - 3));
     core_step();
     core_reset_pulse();
     wait_settled("after the held beat");

@@ -173,7 +173,7 @@ module xcheck_tb;
     test_mode = 1'b0;
     scan_in = 9'h0;
 
-    // the core output force acts two edges into reset, the fabric on its first edge
+    // the core output force acts three edges into reset, the fabric on its first edge
     core_step(3);
     core_checked = 1'b1;
     hclk_step(2);
