@@ -110,12 +110,26 @@ module profile_store (
     end
   end
 
-  // The checks start at the first reset, since a random start state holds
-  // requests from before it.
-  reg checking;
-  initial checking = 1'b0;
+  // The checks start with the first reset of at least RESET_EDGES edges. A
+  // random start state can hold the lane's own reset register low for an
+  // edge or two, which leaves requests in the unreset root_gen and conj_mult
+  // stages. A minimum core reset gives the lane 17 edges.
+  localparam RESET_EDGES = 12;
+
+  reg [3:0] reset_edges;
+  reg       checking;
+
+  initial begin
+    reset_edges = 4'd0;
+    checking = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (reset !== 1'b1)
+      reset_edges <= 4'd0;
+    else if (reset_edges != RESET_EDGES)
+      reset_edges <= reset_edges + 4'd1;
+    if (reset === 1'b1 && reset_edges == RESET_EDGES - 1)
       checking <= 1'b1;
   end
 
