@@ -55,7 +55,7 @@ proc band_order {flops centre_x} {
 # then through a band of the top's core flops to scan_out[k]. The fabric chain
 # holds the hclk flops alone.
 set lanes [lsort [lmap inst [get_cells -filter "ref_name == prach_lane" *] { get_name $inst }]]
-set last_lane [$block findInst [lindex $lanes end]]
+set last_lane [[ord::get_db_block] findInst [lindex $lanes end]]
 set bands [scan_bands [scan_flops core_clk] $core_chains]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   # Synthesis leaves the last lane's output on the port's own net. That net
