@@ -183,7 +183,7 @@ HANDOFF_VIEWS := .gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc
 handoff_inputs = $(LANE_GDS) $(LANE_VIEWS)/prach_lane.lef $(addprefix $(LANE_VIEWS)/prach_lane_,ss.lib tt.lib ff.lib) \
   $(LANE_NETLIST) $(LANE_SPEF) $(LANE_VIEWS)/prach_lane.sdc \
   $(TOP_GDS) $(TOP_PNR_DIR)/eco.odb $(TOP_NETLIST) $(TOP_SPEF) $(TOP_SDC)
-top_views = $(call pnr_env,merlin_prach) PNR_DIR=$(TOP_PNR_DIR) VIEW_DIR=$(HANDOFF_DIR)/merlin_prach TIMING_MODEL=1 \
+top_views = $(call pnr_env,merlin_prach) PNR_DIR=$(TOP_PNR_DIR) VIEW_DIR=$(HANDOFF_DIR)/merlin_prach TIMING_MODEL=1 TIMING_HOOKS=$(TIMING_HOOKS) \
   CORNERS=$(1) $(2) $(PNR_RUN) -log $(HANDOFF_DIR)/merlin_prach/views_$(1).log flow/common/abstract.tcl
 
 handoff: THREADS = $(CHECK_THREADS)

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set ::block_views 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
+if {[info exists ::env(TIMING_HOOKS)]} { source $::env(TIMING_HOOKS) }
 set_propagated_clock [all_clocks]
 foreach corner $corners { read_spef -corner $corner $pnr_dir/final.spef }
 
