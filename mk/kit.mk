@@ -12,13 +12,21 @@ $(KIT_STAMP): scripts/kit_setup.sh
 	touch $@
 
 # every netlist and GDS that the build has written so far
-WITHDRAWN_SCAN ?= $(wildcard build/synth/*/*.v build/pnr/*/*.def build/pnr/*/*.gds build/pnr/*/*.v)
+WITHDRAWN_SCAN ?= $(wildcard build/synth/*/*.v build/pnr/*/*.def build/pnr/*/*.gds build/pnr/*/*.v \
+  build/views/*/*.v build/views/*/*.lef build/handoff/*/*.v build/handoff/*/*.gds build/handoff/*/*.lef)
 
 check-withdrawn:
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(WITHDRAWN_SCAN)
 
-# the check must report the withdrawn instance in this case, so a pass here is a failure
+# The check must report the withdrawn instance in a netlist and in a GDS that
+# hold it, so a pass here is a failure. The GDS is written at run time.
+WITHDRAWN_CASE_GDS := build/checks/cases/withdrawn_shape.gds
 check-withdrawn-case:
 	@if $(PYTHON_EXE) scripts/check_withdrawn.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) tests/cases/withdrawn_shape.v; then \
 	  echo "check_withdrawn.py passed a netlist that holds $(WITHDRAWN_SHAPES)"; exit 1; \
 	else echo "check_withdrawn.py rejected tests/cases/withdrawn_shape.v as it must"; fi
+	@mkdir -p $(dir $(WITHDRAWN_CASE_GDS))
+	$(PYTHON_EXE) tests/cases/withdrawn_shape_gds.py $(WITHDRAWN_CASE_GDS) $(firstword $(WITHDRAWN_SHAPES))
+	@if $(PYTHON_EXE) scripts/check_withdrawn.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(WITHDRAWN_CASE_GDS); then \
+	  echo "check_withdrawn.py passed a GDS that holds $(WITHDRAWN_SHAPES)"; exit 1; \
+	else echo "check_withdrawn.py rejected $(WITHDRAWN_CASE_GDS) as it must"; fi
