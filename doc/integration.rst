@@ -3,67 +3,251 @@ Integration notes
 =================
 
 ``merlin_prach`` is delivered as a hardened top with four placed copies of
-``prach_lane``. The baseband carries two of these detectors, one per carrier
-group.
+the hardened ``prach_lane``. The baseband carries two of these detectors, one
+per carrier group. The block has one supply (``VDD`` and ``VSS``) and two
+clocks, and it generates no clock of its own.
+
+Floorplan and layers
+====================
+
+The die is 538.70 um by 384.75 um. The four lanes sit 2x2 around a
+horizontal spine, placed NW R0, NE MY, SW MX and SE R180, so that the
+interface corner of every lane lies at the die centre. The west pair is
+12 um from the east pair, and that channel carries routing only. The design
+plan (section Floorplan) derives the outline.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal nets
+     - Clock nets
+     - Signal pins
+     - Supply grid
+     - Supply pins
+   * - ``prach_lane``
+     - M2 to M6
+     - M4 to M6
+     - M4 and M5
+     - rails on M1 and M2, straps on M5 and M6
+     - the 31 M6 straps of each rail
+   * - ``merlin_prach``
+     - M2 to M7
+     - M4 to M7
+     - M4 to M7
+     - rails on M1 and M2, straps on M5 to M9
+     - M9 straps
+
+M8 and M9 carry power only. The lane's abstract obstructs M1 to M6 over its
+whole outline and the top's obstructs M1 to M9, so no chip wiring on these
+layers crosses the top. The top reaches the lanes' signal pins at their spine edges and joins
+each lane's M6 straps from M7.
 
 Pins
 ====
 
-.. list-table::
+Positions are measured from the lower-left corner of the die. The abstracts
+give every pin exactly.
+
+.. list-table:: Top pins
    :header-rows: 1
 
    * - Interface
+     - Pins
      - Edge
      - Layers
      - Note
-   * - PRACH input (519 pins)
-     - west, along the spine
+   * - PRACH input (``prach_*``)
+     - 519
+     - west, within the spine (y 167.3 to 217.3 um)
      - M4 and M6
-     - the front end sits next to the west edge; 280 ps input and ready budget
-   * - reports
-     - east
+     - the front end sits next to the west edge
+   * - reports (``report_*``)
+     - 67
+     - east, within the spine (y 167.3 to 217.3 um)
      - M4 and M6
-     - to the L1 control cluster across the die; 380 ps budget
+     - to the L1 control cluster across the die
    * - AHB-Lite, ``irq``, ``hresetn``
-     - north, around the centre channel
+     - 95
+     - north, within 30 um of the centre (x 239.4 to 299.4 um)
      - M5 and M7
-     - 1.25 ns budget
+     -
    * - ``core_clk``, ``hclk``, ``core_rst_n``
-     - north, at the centre channel
+     - 3
+     - north, as above
+     - M5
+     - the clock trees' roots are in the hub below
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - north, as above
      - M5 and M7
-     - clock roots at the hub
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - north
-     - M5 and M7
-     - 2.5 ns budget in ``scan_shift``
+     -
 
-Port budgets count from the mean clock arrival at the port registers, so the
-insertion delay of the clock tree does not enter them.
+.. list-table:: Lane pins, in the lane's own frame (224.37 um by 165.24 um)
+   :header-rows: 1
 
-Clocks and resets
-=================
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+   * - ``core_clk``, ``rst_n``, ``clk_en``, ``in_*``, ``cmd_*``,
+       ``stat_*``, ``drain_*``
+     - 250
+     - south, within 70 um of the east end (x 154.4 to 203.3 um)
+     - M5
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - east, y 2 to 40 um
+     - M4
 
-``core_clk`` and ``hclk`` are asynchronous. ``core_rst_n`` may be asserted and
-released at any time; it is synchronized on both edges inside. ``hresetn``
-must be released in step with ``hclk`` (the AHB convention), since the
-fabric domain uses it directly as a synchronous reset. The minimum reset
-lengths are in the interface specification.
+Clocks
+======
 
-Floorplan
-=========
+The chip supplies both clocks at the north pins. ``core_clk`` (1.45 GHz) is
+the detector's core clock and ``hclk`` (400 MHz) is the clock of the
+AHB-Lite fabric. They are asynchronous and may come from unrelated sources,
+because every transfer between them is a four-phase handshake through
+two-flop synchronizers (interface specification, section Crossings). Each
+lane's clock is a branch of the top's ``core_clk`` tree, gated at the lane's
+root gate while the lanes are idle. In ``scan_shift`` both clocks run at
+100 MHz with the same waveform, and no chain mixes the two domains. Periods
+and uncertainties are given in the design plan (section Clocks, resets and
+modes).
 
-The four lanes sit 2x2 around a horizontal spine, placed NW R0, NE MY, SW MX
-and SE R180, so that the interface corner of every lane lies at the die
-centre. The west pair is 12 um from the east pair, and that channel carries
-routing only. The top routes signals on M2 to M7 and joins the lanes' pins
-from M7. Lanes route on M1 to M6 and take supply from M6 straps.
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum length
+     - In reset
+   * - ``core_rst_n``
+     - asserted and released at any time, synchronized inside
+     - 17 ``core_clk`` cycles and 4 ``hclk`` cycles
+     - from ``core_clk`` edge F + 3, F being the first edge that samples it
+       low, until three edges after the rise is sampled
+   * - ``hresetn``
+     - released in step with ``hclk``, used directly as the fabric
+       domain's synchronous reset
+     - 1 ``hclk`` cycle
+     - while low
+
+Both clocks must run during a core reset, since its length counts cycles of
+each. A core reset alone drops the core's traffic, holds ``prach_ready`` and
+``report_valid`` low, and then reloads both carriers' configurations from the
+registers, which keep their values. A fabric reset alone returns the
+registers to their reset values while the core goes on with its
+configuration. The interface specification (section Resets) gives the full
+effect of each. While ``test_mode`` is high, ``core_rst_n`` bypasses its
+synchronizer.
+
+Port budgets
+============
+
+A budget is the delay outside the block, counted from the mean clock
+arrival at the port registers, so the insertion delay of the clock tree
+does not enter it. The minimum is 0 at every port. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs are loaded with 4 fF.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``scan_shift``
+   * - ``prach_*`` inputs, ``prach_ready``
+     - ``core_clk``
+     - 280 ps
+     - 2.5 ns
+   * - ``report_ready``, ``report_*`` outputs
+     - ``core_clk``
+     - 380 ps
+     - 2.5 ns
+   * - AHB-Lite inputs and outputs, ``irq``, ``hresetn``
+     - ``hclk``
+     - 1.25 ns
+     - 2.5 ns
+   * - ``scan_in[7:0]``
+     - ``core_clk``
+     - 172.4 ps
+     - 2.5 ns
+   * - ``scan_in[8]``
+     - ``hclk``
+     - 625 ps
+     - 2.5 ns
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 172.4 ps on ``core_clk``, 625 ps on ``hclk``
+     - 2.5 ns
+   * - ``scan_out[7:0]``, ``scan_out[8]``
+     - ``core_clk``, ``hclk``
+     - not timed
+     - 2.5 ns
+   * - ``core_rst_n``
+     - ``core_clk`` in ``scan_shift`` only
+     - at most 689.6 ps to the synchronizer, no hold check
+     - 2.5 ns
+
+Every lane port is registered on both sides. The lane's own constraints
+leave 45% of the ``core_clk`` period (310.3 ps) outside the lane on its data
+ports and 25% (172.4 ps) on its test inputs in ``func``, and 2.5 ns on every
+port in ``scan_shift``.
 
 Power
 =====
 
-The top's grid runs from the cell rails to M9, and M8 and M9 carry power
-only. Each lane is joined at its M6 supply straps, and each accumulator
-SRAM at its M4 rails.
+The block has one supply, so ``VDD`` and ``VSS`` each carry the whole
+current. The figures come from the sign-off analysis at TT (0.7 V) on the
+testbench's sustained workload.
+
+.. list-table:: Power and static drop per rail
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current per rail
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+     - Share of the 3% limit
+     - Run
+   * - ``prach_lane``, each
+     - 174.5 mW
+     - 0.25 A
+     - 0.975% (6.8 mV)
+     - 0.916% (6.4 mV)
+     - 1.0%
+     - lane of 46020f1
+   * - ``merlin_prach`` with its lanes
+     - 798 mW
+     - 1.14 A
+     - 1.52% (10.6 mV)
+     - 1.30% (9.1 mV)
+     - 2.0%
+     - top of 0d4d752 with that lane
+   * - both levels
+     -
+     -
+     - 2.50%
+     - 2.22%
+     - 3.0%
+     -
+
+The drops of the two levels add, so the 3% limit is shared between them as
+the table shows (the top's 2.0% is 14 mV at 0.7 V). The design plan (section Memory
+plan) sets the macro power for IR analysis at 2 mW per ``fakeram7_256x32``
+and 3 mW per register file. The top's analysis adds 2 mW to the Liberty
+power of each accumulator macro, which draws 5.7 mW in all. The lane's
+analysis adds nothing and takes the Liberty power alone, 3.7 mW per
+``fakeram7_256x32`` and 7.3 mW per register file (88.1 mW a lane against
+the plan's 44 mW). The top's analysis takes each lane at the 174.5 mW of its
+own run.
+
+The top's grid runs from the cell rails to M9. Each lane is joined at its M6
+supply straps, and each accumulator SRAM at its M4 rails.
 
 .. list-table:: Top supply grid
    :header-rows: 1
@@ -137,27 +321,20 @@ the pad, as ``scripts/bump_sources.py`` writes them from the top's DEF. Ten
 points read 0.5 mV less drop than five, and 1.2 mV less than two at the
 pad's edges.
 
-Budget
-------
+Grid design
+-----------
 
-The static drop budget of 3% per rail is shared as 1.0% inside a lane and
-2.0% (14 mV at 0.7 V) in the top, since the drops add. The SRAM power used
-for IR analysis is 2 mW per ``fakeram7_256x32`` and 3 mW per 1R1W macro:
-44 mW per lane and 32 mW in the top. These figures rest on the kit's
-abstract SRAM models and are estimates.
-
-A lane draws 174.5 mW, or 0.25 A per rail. The sign-off analysis takes a
-hardened block's whole current at the point of each supply strap nearest
-the block's centre. For a lane that is one column of 31 M6 straps per rail,
-about 8 mA on each strap. An M6 strap of 0.288 um costs 1.32 ohm a micron,
-so a via 1 um from the column would cost about 10 mV, and a V6 array of
-4 by 7 cuts costs 0.29 ohm. The M7 straps over the column are therefore the
-widest that M7 allows, and the pair next to the column stands 0.308 um from
-it. In the analysis the nearest strap takes 56 to 65% of a lane's current
-and the three nearest take 82 to 92%. The outer pairs carry the current
-along the column to the M8 straps. Outside the column, M7 pairs every
-10.8 um feed the lane's straps along their length, where the lane's cells
-draw their current.
+The sign-off analysis takes a hardened block's whole current at the point of
+each supply strap nearest the block's centre. For a lane that is one column
+of 31 M6 straps per rail, about 8 mA on each strap. An M6 strap of 0.288 um
+costs 1.32 ohm a micron, so a via 1 um from the column would cost about
+10 mV, and a V6 array of 4 by 7 cuts costs 0.29 ohm. The M7 straps over the
+column are therefore the widest that M7 allows, and the pair next to the
+column stands 0.308 um from it. In the analysis the nearest strap takes 56
+to 65% of a lane's current and the three nearest take 82 to 92%. The outer
+pairs carry the current along the column to the M8 straps. Outside the
+column, M7 pairs every 10.8 um feed the lane's straps along their length,
+where the lane's cells draw their current.
 
 From M7 the current spreads to the pads through M8 across and M9 along the
 column. Both are drawn at 2.0 um, the largest width the kit allows, with at
@@ -173,13 +350,13 @@ from the die's north and south edges against 17 um for VDD. With M9 every
 the lanes' VSS drop was 12.8 mV. The 6.25 um pitch and its phase bring it
 to 7.2 mV.
 
-An SRAM draws 5.7 mW (3.7 mW from Liberty and the 2 mW above) on 56 M4
-rails per rail, taken at its centre. Three M5 pairs of 0.312 um every
-2.09 um over each macro took the worst macro from 10.8 mV to 9.0 mV, but an
-accumulator read path then missed setup by 17 ps at sign-off, so the
-macros keep straps of 0.12 um every 4.18 um.
+An accumulator SRAM draws its 5.7 mW on 56 M4 rails per rail, taken at its
+centre. Three M5 pairs of 0.312 um every 2.09 um over each macro took the
+worst macro from 10.8 mV to 9.0 mV, but an accumulator read path then missed
+setup by 17 ps at sign-off, so the macros keep straps of 0.12 um every
+4.18 um.
 
-.. list-table:: Static drop in the sign-off analysis (TT, 0.7 V)
+.. list-table:: Static drop of the top in the sign-off analysis (TT, 0.7 V)
    :header-rows: 1
 
    * - Grid
@@ -194,10 +371,141 @@ macros keep straps of 0.12 um every 4.18 um.
      - 1.46% (10.2 mV)
      - 1.11% (7.8 mV)
      - ``u_lane3`` centre for VDD, ``u_accumulator.u_bank_7_1`` for VSS
-   * - the grid above, 16 um pads
+   * - the grid above, 16 um pads (top of 0d4d752)
      - 1.52% (10.6 mV)
      - 1.30% (9.1 mV)
-     - ``u_accumulator.u_bank_1_0`` for VDD, ``u_accumulator.u_bank_7_1`` for VSS (top of 0d4d752)
+     - ``u_accumulator.u_bank_1_0`` for VDD, ``u_accumulator.u_bank_7_1``
+       for VSS
 
-With the lane's own 0.975% (VDD) and 0.916% (VSS), the rails drop 2.50% and
-2.22% in all.
+Scan
+====
+
+Full scan with clock gating has eight core chains and one fabric chain.
+Core chain k enters at ``scan_in[k]``, runs through chain k of ``u_lane0`` to
+``u_lane3`` in that order, and ends with a band of the top's core flops at
+``scan_out[k]``. Shifting needs ``scan_en`` and ``test_mode`` high and both
+clocks at 100 MHz or less. Only ``func`` and ``scan_shift`` are constrained,
+so capture with ``test_mode`` high is not timed.
+
+.. list-table:: Chains (lane of 46020f1, top of 0d4d752)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each lane
+     - Flops in the top
+     - Length
+     - ``scan_out`` polarity
+   * - 0, 1, 2, 4, 5, 6
+     - ``core_clk``
+     - 1,503
+     - 575
+     - 6,587
+     - inverted
+   * - 3, 7
+     - ``core_clk``
+     - 1,504
+     - 576
+     - 6,592
+     - true
+   * - 8
+     - ``hclk``
+     - none
+     - 798
+     - 798
+     - true
+
+``make scan-shift`` shifts a pattern through all nine chains of these
+layout netlists and checks every bit that leaves them.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL``
+from the final layouts that ``make signoff-build`` makes, each file named
+after its level (``prach_lane_ss.lib``, for example). It fails when an input
+is missing or a view comes out empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+   * - GDS
+     - KLayout streams the router's final DEF with the kit's layer map and
+       merges the cells' GDS, the lane's into the top's. The kit holds no
+       layout of the memories, so ``fakeram7_256x32``,
+       ``fakeregfile_128x64`` and ``fakeregfile_64x64`` are empty cells that
+       the chip's merge must fill.
+   * - LEF
+     - Abstract of the final database, every used layer obstructed over the
+       whole outline.
+   * - Liberty SS, TT and FF
+     - Timing model of the final database with the router's parasitics and
+       propagated clocks in ``func``, each written in a session with its one
+       corner, because a second corner leaks the slow clock-to-output into
+       the fast view. The input driver is left out, so that the model does
+       not count it into every arc.
+   * - netlist
+     - The router's netlist after the ECO round. The top's holds the lanes
+       as instances of ``prach_lane``.
+   * - SPEF
+     - The router's extraction of the final layout with the kit's RC rules,
+       not the sign-off extraction. The top's SPEF holds its own nets, so
+       the lane's SPEF is read for each of ``u_lane0`` to ``u_lane3``.
+   * - SDC
+     - The level's constraints, one file for both modes. The Tcl or
+       environment variable ``SIGNOFF_MODE`` selects ``func`` (the default)
+       or ``scan_shift``. The file sources the sign-off command's helper for
+       the mean clock arrival, so it reads only where that command is
+       installed.
+
+Kit set-up
+==========
+
+``make kit`` runs the kit set-up script (``scripts/kit_setup.sh``) before any
+step that reads the kit. It copies the ASAP7 platform of the installed flow
+(``$FLOW_HOME/platforms/asap7``, or ``KIT_SOURCE``) to ``build/kit/asap7``
+and leaves out every file whose name holds a withdrawn shape followed by a
+dot or an underscore. ``WITHDRAWN_SHAPES`` names the shapes and defaults to
+``fakeram_256x64``. For this release the script drops three views, and lists
+them in ``build/kit/asap7.dropped``:
+
+* ``lef/fakeram_256x64.lef``
+* ``lib/NLDM/fakeram_256x64.lib``
+* ``verilog/fakeram_256x64.v``
+
+The platform has no GDS of any memory shape. Before the copy is used, the
+script checks that no file in it is named after the shape and that no file,
+gzipped ones included, names the shape as a whole word. It then compares the
+copy with the platform and fails unless every other file is there and
+identical. The copy is built beside the old one and moved into place only
+when these checks pass, so a failed set-up leaves the previous kit as it
+was. A shape that the platform does not hold fails the set-up as a wrong
+platform. The set-up runs again only when the script changes, so a new
+platform or list of shapes needs ``build/kit`` removed first.
+
+Nothing else in the kit changes, because the release withdraws this shape
+alone and the sign-off command reads the installed platform. A copy that
+differed in any other file would let the flow and the sign-off read
+different views. ``make check-withdrawn`` then fails on any netlist, DEF or
+GDS of the build that names a withdrawn shape.
+
+Estimates and open items
+========================
+
+The kit has one typical Liberty view of each memory shape, used at every
+corner with its delays derated by 10% each way. Every figure that rests on
+it is an estimate:
+
+* setup and hold of each path that starts or ends at a memory pin, such as
+  the top's worst setup path at sign-off (``u_accumulator.u_bank_4_1``
+  ``rd_out[5]`` to ``data_even[5]``, +1.0 ps at SS, top of 0d4d752)
+* every power figure above, and the static drops that rest on them
+
+The figures above come from the whole sign-off runs of the lane at 46020f1,
+which gave SIGNOFF PASS, and of the top at 0d4d752 with that lane's views.
+The top is not signed off. Its run fails the port skew at the core reset's
+synchronizer (57.3 ps against 34.5 ps at SS) and one gate-level start of the
+run with both resets, and it was stopped before its DRC and level checks
+finished. The hand-off views have not been written from these layouts.

@@ -465,69 +465,103 @@ idle.
 Memory plan
 ===========
 
-Each withdrawn 256x64 single-port instance is replaced by two
-``fakeram7_256x32`` with the same one-cycle read, so every store keeps its
-latency. No withdrawn instance exists in any netlist or GDS.
+The release withdrew the 256x64 single-port shape. Each of its 40 planned
+instances is built from two ``fakeram7_256x32`` with the same one-cycle
+read, and the two-clock 1R1W transform delays keep their shapes, so every
+store keeps its latency. The kit set-up drops the withdrawn shape's views
+(integration notes, section Kit set-up), and ``make check-withdrawn`` finds
+it in no netlist, DEF or GDS of the build.
 
-.. list-table::
+.. list-table:: Memories
    :header-rows: 1
+   :widths: 10 12 20 18 9 16 15
 
    * - Store
-     - Level
      - Planned
      - Built
      - Organisation
+     - Power for IR
+     - Latency kept
+     - Shown by
    * - occasion buffer
-     - lane
-     - 4 x 256x64 SP
-     - 8 x 256x32
-     - one macro per antenna and copy, one sample per word, words 0 to 138
+     - 4 x 256x64 SP a lane, 16 in all
+     - 8 x ``fakeram7_256x32`` a lane, 32 in all. Planned instance a
+       (antenna a) becomes ``u_buffer.u_ram_0_a`` and ``u_buffer.u_ram_1_a``.
+     - one macro per copy and antenna (``u_ram_C_A`` for copy C and antenna
+       A), one sample a word, words 0 to 138
+     - 2 mW each, 16 mW a lane
+     - one subcarrier a cycle in, one a cycle to each engine, so a root
+       takes 512 cycles
+     - run ``test=workload`` (``FIGURE root_cycles`` 512), and the
+       assertion in ``occasion_buffer`` (one access per copy and cycle)
    * - profile store
-     - lane
-     - 4 x 256x64 SP
-     - 8 x 256x32
-     - four word-pairs; pair ``s mod 4`` holds slot s at word
-       ``{s[2], lag[7:1]}``, even lag in the first macro, odd lag in the second
-   * - transform delays
-     - lane
-     - 2 x 128x64, 2 x 64x64 1R1W
-     - unchanged
-     - ``fakeregfile_128x64`` and ``fakeregfile_64x64``, both ports on
-       ``core_clk``
+     - 4 x 256x64 SP a lane, 16 in all
+     - 8 x ``fakeram7_256x32`` a lane, 32 in all. Planned instance p
+       becomes ``u_profile.u_ram_p_0`` and ``u_profile.u_ram_p_1``.
+     - word-pair ``s mod 4`` holds slot s at word ``{s[2], lag[7:1]}``, even
+       lag in ``u_ram_p_0``, odd lag in ``u_ram_p_1``
+     - 2 mW each, 16 mW a lane
+     - one lag a cycle per root in both passes and in the drain
+       (``C_DRAIN_LANE``)
+     - assertions in ``profile_store`` (one access per word-pair and
+       cycle), and run ``test=directed`` (accept and report cycles equal to
+       the model's)
    * - accumulators
-     - top
-     - 8 x 256x64 SP
-     - 16 x 256x32
+     - 8 x 256x64 SP in the top
+     - 16 x ``fakeram7_256x32``. Planned instance p becomes
+       ``u_accumulator.u_bank_p_0`` and ``u_accumulator.u_bank_p_1``.
      - pair ``{root[1:0], alag[0]}``, macro ``root[2]`` within the pair,
        word ``{carrier, alag[7:1]}``
-
-That is 20 macros per lane and 16 in the top, 96 in all. The profile store
-writes one word every other cycle in the first pass and alternates read and
-write in the last pass; a drain reads one word every other cycle. The
-accumulator reads a word at an aligned lag and writes it back exactly seven
-cycles later. Within one drain, lags read seven cycles apart differ in
-parity, so the read and the write-back fall in different macros. No macro
-sees two accesses in one cycle; the testbench asserts it at every SRAM.
-
-.. list-table:: Macro power for IR analysis
-   :header-rows: 1
-
-   * - Macro
-     - Power
-     - Per lane
-     - Top
-   * - ``fakeram7_256x32``
-     - 2 mW (half of a 4 mW 256x64)
-     - 16 (32 mW)
-     - 16 (32 mW)
-   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``
-     - 3 mW
-     - 4 (12 mW)
-     - none
-   * - total
+     - 2 mW each, 32 mW
+     - read to write-back in 7 cycles, with the macro of the pair selected
+       in the read cycle, and one lag a cycle per drain (``C_DRAIN``)
+     - assertions in ``accumulator`` (one access per pair and cycle), and
+       run ``test=directed`` (reported values and cycles equal to the
+       model's)
+   * - stage-7 delay
+     - 2 x 128x64 1R1W a lane, 8 in all
+     - unchanged, ``fakeregfile_128x64`` (``u_delay128`` of each engine)
+     - 128 words of one engine, both ports on ``core_clk``
+     - 3 mW each, 6 mW a lane
+     - 128 cycles at one sample a cycle
+     - runs ``test=directed`` and ``test=workload``
+   * - stage-6 delay
+     - 2 x 64x64 1R1W a lane, 8 in all
+     - unchanged, ``fakeregfile_64x64`` (``u_delay64`` of each engine)
+     - 64 words of one engine, both ports on ``core_clk``
+     - 3 mW each, 6 mW a lane
+     - 64 cycles at one sample a cycle
+     - runs ``test=directed`` and ``test=workload``
+   * - all
+     - 56 (40 single-port, 16 1R1W)
+     - 96 (20 a lane, 16 in the top)
      -
-     - 44 mW
-     - 32 mW
+     - 44 mW a lane, 32 mW in the top, 208 mW in all
+     -
+     -
+
+The profile store writes one word every other cycle in the first pass and
+alternates read and write in the last pass, and a drain reads one word every
+other cycle. The accumulator reads a word at an aligned lag and writes it
+back exactly seven cycles later. The select of the macro within the pair is
+registered with the read and applied to the macro outputs in the read cycle,
+so it adds no cycle to the loop. Within one drain, lags read seven cycles
+apart differ in parity, so the read and the write-back fall in different
+pairs. An even loop length would put them in one pair and fire the
+assertion. No single-port macro sees two accesses in one cycle, and the
+assertions of every store check it from the first reset on.
+
+The latencies that these stores set (``C_DRAIN_LANE`` of 258 cycles,
+``C_DRAIN`` of 273 and the root spacing of 512) reach the ports through the
+occasion and report cycles, which run ``test=directed`` compares with the
+model's. At 0d4d752, CI read 400 such cycles in 11 cases with none differing
+(``make latency-compare``) and ``FIGURE root_cycles`` 512. The read cycle's
+timing rests on the kit's typical-only memory views and is an estimate
+(integration notes, section Estimates and open items).
+
+The power for IR analysis is 4 mW per 256x64 single-port macro, pro rata by
+bits for other shapes, and 3 mW per 1R1W macro. How each level's analysis
+applies it is given in the integration notes (section Power).
 
 The kit's simulation models of these shapes OR each write into the old word,
 and its 1R1W models have single-port pins, so the project supplies its own
