@@ -358,16 +358,27 @@ module accumulator (
   reg search_valid;
   reg [31:0] selected_even;
   reg [31:0] selected_odd;
-  integer bank;
+  integer pair_index;
+
+  // Each pair selects its half beside its own macros, so that one word per
+  // pair crosses the spine to the read registers.
+  (* keep *) wire [255:0] pair_read;
+
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : pair_select
+      assign pair_read[32*p +: 32] = (bank_data[64*p +: 32] & {32{read_select[2*p]}})
+                                   | (bank_data[64*p+32 +: 32] & {32{read_select[2*p+1]}});
+    end
+  endgenerate
 
   always @(*) begin
     selected_even = 32'd0;
     selected_odd = 32'd0;
-    for (bank = 0; bank < 16; bank = bank + 1) begin
-      if (bank[1]) begin
-        selected_odd = selected_odd | (bank_data[32*bank +: 32] & {32{read_select[bank]}});
+    for (pair_index = 0; pair_index < 8; pair_index = pair_index + 1) begin
+      if (pair_index[0]) begin
+        selected_odd = selected_odd | pair_read[32*pair_index +: 32];
       end else begin
-        selected_even = selected_even | (bank_data[32*bank +: 32] & {32{read_select[bank]}});
+        selected_even = selected_even | pair_read[32*pair_index +: 32];
       end
     end
   end
