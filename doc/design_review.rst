@@ -44,7 +44,7 @@ generated test cases of the same name.
      - Phase index ``70·k·(ũk+1) mod 139``, ``ũ = u⁻¹ mod 139`` by table. The
        model builds its reference by a DFT of the time-domain sequence.
      - ``make model`` (all 138 roots against a direct DFT); case
-       ``zero_delay`` in run ``test=directed``
+       ``zero_delay`` in run ``test=directed``; fault ``fault_root_without_inverse`` in sign-off
    * - R3
      - Kit memory models OR a write into the old word (0x0F00 overwritten by
        0x1000 reads 0x1F00), and the 1R1W models have single-port pins that
@@ -151,7 +151,7 @@ generated test cases of the same name.
      - high
      - Jobs (drains and searches) run strictly one at a time. A drain starts
        only after the previous job's last write-back.
-     - run ``test=backpressure``; the SRAM assertion
+     - run ``test=backpressure``; the SRAM assertion; fault ``fault_drain_before_write_back`` in sign-off
    * - S2
      - Root start checked only the slot. After a long report stall, slot 4
        could start while slot 0, in the same word-pair, was still draining.
@@ -159,7 +159,7 @@ generated test cases of the same name.
      - Any root g starts only after the drain of root g−4 has finished
        reading the lanes.
      - run ``test=backpressure`` (stall above 2,000 cycles with occasions
-       queued); the SRAM assertion
+       queued); the SRAM assertion; fault ``fault_root_start_slot_only`` in sign-off
    * - S3
      - A repetition that lost its first occasion to a reset or the length
        check added its other occasions to stale sums, and a rejected last
@@ -187,7 +187,7 @@ generated test cases of the same name.
      - ``core_rst_n`` is synchronized on both edges. The port flip-flops and
        the logic behind them enter reset on the same edge, and the minimum
        reset length counts the synchronizer.
-     - run ``test=core_reset`` (outputs sampled before every edge)
+     - run ``test=core_reset`` (outputs sampled before every edge); fault ``fault_ready_reset_unregistered`` in sign-off
    * - C1
      - The layout still fixed the synchronizer 143 um east of the centre and
        clocked its second stage one buffer early, for port paths that now

@@ -545,11 +545,15 @@ alternates read and write in the last pass, and a drain reads one word every
 other cycle. The accumulator reads a word at an aligned lag and writes it
 back exactly seven cycles later. The select of the macro within the pair is
 registered with the read and applied to the macro outputs in the read cycle,
-so it adds no cycle to the loop. Within one drain, lags read seven cycles
+so it adds no cycle to the loop. Each pair applies its own select beside its
+macros, and one word per pair reaches the read registers. A select one cycle
+late fails run ``test=directed`` (sign-off fault
+``fault_read_select_late``). Within one drain, lags read seven cycles
 apart differ in parity, so the read and the write-back fall in different
 pairs. An even loop length would put them in one pair and fire the
 assertion. No single-port macro sees two accesses in one cycle, and the
-assertions of every store check it from the first reset on.
+assertions of every store check it from the first reset of at least 12
+edges on.
 
 The latencies that these stores set (``C_DRAIN_LANE`` of 258 cycles,
 ``C_DRAIN`` of 273 and the root spacing of 512) reach the ports through the

@@ -52,3 +52,8 @@ output_pct = [0, 45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
+
+# hazard of the design review
+[[fault]]
+patch = "tests/cases/fault_root_without_inverse.patch"
+fails = "bench:run/test=directed"
