@@ -72,6 +72,9 @@ build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
 	  -r $(FLOW_HOME)/util/def2stream.py > build/pnr/$*/gds.log 2>&1 || { tail -20 build/pnr/$*/gds.log; exit 1; }
 	tail -3 build/pnr/$*/gds.log
 
-# the README's picture, written from the routed top's image
+# the documents' pictures, written from the routed layouts' images
 doc/merlin_prach_routed.png: build/pnr/merlin_prach/final.png
 	convert $< -resize 1200x1200 $@
+
+doc/prach_lane_routed.png: build/pnr/prach_lane/final.png
+	convert $< -resize 900x900 -colors 64 $@
