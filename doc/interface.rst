@@ -211,7 +211,8 @@ sampled high at edge t while the lanes are stopped, the lane clocks start
 and ``prach_ready`` is high at edge t + 8 at the earliest, so the first beat
 of an occasion that arrives from idle is accepted at edge t + 8. The lanes
 stop when no occasion is open or buffered, no root is in process and no job
-is waiting.
+is waiting. A ``prach_valid`` sampled high at the edge at which they stop
+counts as sampled while they are stopped.
 
 Reports
 =======
@@ -266,18 +267,42 @@ high. Reports of two repetitions never interleave.
 Order of repetitions
 --------------------
 
-Jobs start in the order in which they join, so searches, and with them the
-reports of their repetitions, follow the join order given under Ready. When
-the search of a rejected last occasion could join at the edge at which a
-root of the other carrier starts, the root's drain joins first. If that root
-is the last of an occasion that ends a repetition, the search of that
-repetition joins at the next edge and also goes first. With no older
-rejected last occasion and no root of its own carrier left to start, the
-search of a rejected last occasion whose rejecting accept is at edge a
-therefore goes ahead of the drain of every root started at edge a + 6 or
-later. It goes behind the drain of every root started at a + 5 or earlier,
-and behind the search of a repetition that such a root ends. Rejected last
-occasions are searched in the order in which they close.
+Taken occasions start their roots in the order in which they are taken,
+whatever their carriers, and every root of one occasion starts before the
+first root of the next. Jobs start in the order in which they join, and each
+job runs to its end before the next one starts. Searches, and with them the
+reports of their repetitions, therefore follow the join order given under
+Ready. Rejected last occasions are searched in the order in which they
+close. The search of a repetition reads the accumulators after the last drain
+of its occasions has written them and before the first drain of the
+carrier's next repetition overwrites them.
+
+Where jobs could join at the same edge, the join rule under Ready orders them
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Jobs at one edge
+     - Outcome
+   * - drain of a root of either carrier, search of a rejected last occasion
+     - the drain joins, the search at a later edge
+   * - search of a taken last occasion, search of a rejected last occasion
+     - the taken one joins, the rejected one at a later edge
+   * - searches of two rejected last occasions
+     - the one that closed first joins
+   * - drain, search of a taken last occasion
+     - cannot meet, since roots start at least 512 edges apart
+
+The last root of an occasion that ends a repetition thus delays a rejected
+last occasion that meets its start by two edges, one for its drain and one
+for its search. With
+no older rejected last occasion and no root of its own carrier left to
+start, the search of a rejected last occasion whose rejecting accept is at
+edge a goes ahead of the drain of every root started at edge a + 6 or later,
+or a + 7 or later when it reaches the scheduler one edge late. It goes behind
+the drain of every root started earlier and behind the search of a
+repetition that such a root ends.
 
 Zones and detection
 -------------------
@@ -293,9 +318,12 @@ Back-pressure
 
 The search issues a read only while at most one beat waits in its
 eight-beat report FIFO, since up to seven beats can still be in flight
-behind the read. While it pauses, the jobs after it wait, and once four roots wait to be drained the root starts wait too. No
-beat or accumulator update is lost, however long ``report_ready`` stays low.
-With ``report_ready`` held high the report cycles are those of the model.
+behind the read. Only the search pauses. A drain that has started completes,
+but the jobs queued behind a paused search wait, and once four roots wait to
+be drained the root starts wait too. When both copies of the occasion buffer
+are then full, ``prach_ready`` falls. No beat or accumulator update is lost,
+however long ``report_ready`` stays low. With ``report_ready`` held high the
+report cycles are those of the model.
 
 Registers
 =========
@@ -393,11 +421,15 @@ first beat of its first occasion until its final beat is accepted.
 
 * A write to a carrier's registers while its commit is pending gets an ERROR
   response and has no effect. Software waits for the pending bit to clear.
+  This already holds for the transfer directly behind the ``COMMIT`` write,
+  and a read of ``STATUS`` there shows the commit pending.
 * A commit to a busy carrier stays pending until the carrier's open
   repetitions have ended; occasions that arrive meanwhile use the old
-  configuration.
-* An occasion uses the configuration in force at the edge its first beat is
-  accepted.
+  configuration. A repetition can open before the final beat of the one
+  before it, so a carrier whose occasions arrive without a pause can hold
+  its commit pending indefinitely.
+* An occasion uses the configuration in force after the edge at which its
+  first beat is accepted. A configuration taken at that edge applies to it.
 * Writing 1 to ``COMMIT`` for a carrier whose commit is already pending has
   no further effect.
 
@@ -467,11 +499,14 @@ shadow register one ``hclk`` cycle before the request rises and held there
 until the acknowledge, because a fabric reset returns the registers to
 their reset values at once while the core may still see the old request.
 After its own reset the core takes only a request that it has first seen
-low, so the first load after a core reset is always the resend. No transfer
-starts in the three ``hclk`` cycles after ``hresetn`` is released. Status crosses from ``core_clk`` to ``hclk`` on its own
-four-phase handshake, whose data the core holds while the request is high.
-Each request and acknowledge passes a ``sync_2ff``. A reset of either side
-drives its own handshake signals to idle; the other side completes or
+low, so the first load after a core reset is always the resend. A commit
+that is pending at a core reset is served by the resend. A fabric reset
+leaves an outstanding resend in place, and it then carries the registers'
+reset values. No transfer starts in the three ``hclk`` cycles after
+``hresetn`` is released. Status crosses from ``core_clk`` to ``hclk`` on its
+own four-phase handshake, whose data the core holds while the request is
+high. Each request and acknowledge passes a ``sync_2ff``. A reset of either
+side drives its own handshake signals to idle; the other side completes or
 abandons the transfer by the four-phase rules, so the outcome never depends
 on earlier traffic.
 

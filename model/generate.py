@@ -625,6 +625,54 @@ prach_ready falls.
     return case
 
 
+def reject_meets_root():
+    case = Case("reject_meets_root", 1015, """
+Rejected last occasions whose searches could join the job queue in the edge
+at which a root starts. Both carriers have two roots and two occasions,
+THRESHOLD is 0 and ZONE_WIDTH 0. Each of nine rounds wakes the lanes and
+takes one occasion, whose roots start 256 and 768 edges later. Short carrier
+0 index 1 occasions are timed so that their searches could join one edge
+before, in or one edge after a root start: root 0 of a carrier 1 occasion,
+the last root of a carrier 1 index 0 and of an index 1, which ends its
+repetition, and the last root of a carrier 0 occasion. Some of them are
+1-beat occasions that close a 2-beat index 0 without prach_last and so reach
+the scheduler one edge late.
+""")
+    case.pick_threshold = False
+    case.setup[0] = CarrierSetup(2, 2, 16, 0, root_u=[29, 112] + [1] * 6, offset=[0, 90, 0, 0, 0, 0, 0, 0])
+    case.setup[1] = CarrierSetup(2, 2, 16, 0, root_u=[71, 6] + [1] * 6, offset=[0, 150, 0, 0, 0, 0, 0, 0])
+
+    # round: taken carrier and index, then (root, join, beats) with beats 0 for a double close
+    rounds = [
+        (1, 0, [(0, 0, 5), (1, 0, 100)]),
+        (1, 1, [(0, -1, 3), (1, 0, 138)]),
+        (1, 0, [(0, 1, 1), (1, -1, 40)]),
+        (1, 1, [(0, 0, 0), (1, 1, 2)]),
+        (0, 0, [(1, 0, 4)]),
+        (0, 0, [(1, -1, 20)]),
+        (1, 0, [(0, 0, 0), (1, -1, 0)]),
+        (1, 1, [(0, 1, 0), (1, 0, 0)]),
+        (0, 1, [(1, 0, 5)]),
+    ]
+
+    # Each round wakes the lanes at start, so root r starts at start + 256 + 512 r. A rejection
+    # accepted at edge a can join at a + 5, and at a + 6 when its first beat closes two occasions.
+    start = 0
+    for carrier, index, meetings in rounds:
+        case.plans.append(OccasionPlan(carrier, index, 0, 4000, earliest=start))
+        for root, join, beats in meetings:
+            root_start = start + LATENCY["FRAME"] + LATENCY["ROOT_CYCLES"] * root
+            if beats:
+                last_accept = root_start + join - (LATENCY["C_REJECT_END"] - 1)
+                case.plans.append(OccasionPlan(0, 1, 0, 4000, beats=beats, earliest=last_accept - beats + 1))
+            else:
+                last_accept = root_start + join - LATENCY["C_REJECT_END"]
+                case.plans.append(OccasionPlan(0, 0, 0, 4000, beats=2, omit_last=True, earliest=last_accept - 2))
+                case.plans.append(OccasionPlan(0, 1, 0, 4000, beats=1, earliest=last_accept))
+        start += 3000
+    return case
+
+
 def threshold_edges():
     case = Case("threshold_edges", 1010, """
 A narrowband interferer on subcarrier 40 of every antenna, over noise of 7 RMS,
@@ -678,7 +726,7 @@ occasion of -32768 in every sample. THRESHOLD is 0 and ZONE_WIDTH 2.
 
 
 CASES = [workload, one_root, zero_delay, strong_weak, from_idle, lengths, overwrite, backpressure, repetition_ends,
-         short_ends, release_edge, double_close, threshold_edges, full_scale]
+         short_ends, release_edge, double_close, reject_meets_root, threshold_edges, full_scale]
 
 
 def main():

@@ -1013,9 +1013,9 @@ module merlin_prach_tb;
   endtask
 
   task automatic run_directed();
-    string names [11];
+    string names [12];
     names = '{"zero_delay", "strong_weak", "from_idle", "lengths", "overwrite", "repetition_ends", "short_ends",
-              "release_edge", "double_close", "threshold_edges", "full_scale"};
+              "release_edge", "double_close", "reject_meets_root", "threshold_edges", "full_scale"};
     foreach (names[i])
       run_case(names[i]);
   endtask
