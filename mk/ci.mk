@@ -1,9 +1,18 @@
 # landing checks, in the order of their cost
 CI_OUT := build/signoff-ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-checks
+.PHONY: ci ci-function ci-layout ci-flow ci-early ci-equiv ci-checks ci-checks-serial
 
-ci: kit model xcheck ci-function ci-flow ci-early ci-equiv ci-checks
+# The function checks (4 threads) run beside the layout flow (8 threads), and
+# the checks of the routed layouts side by side after it.
+ci: kit model xcheck
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-layout: ci-flow
+	$(MAKE) -j 3 ci-early ci-equiv ci-checks-serial
+
+ci-checks-serial:
+	$(MAKE) -j 1 ci-checks
 
 # testbench, lock and design at both levels, and mutants
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
