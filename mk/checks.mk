@@ -156,13 +156,14 @@ idle-power-case:
 # latency
 LATENCY_DIR := $(CHECKS_DIR)/latency
 LATENCY_CASES ?= tests/cases
+LATENCY_DOC ?= doc/latency.rst
 
 latency-compare: checks-tools
 	@test -n "$(BENCH_RTL)" || { echo "no RTL list: designs/merlin_prach.json is missing or names a missing file"; exit 1; }
 	mkdir -p $(LATENCY_DIR)
 	@timeout 300 $(call sim_run,latency_table_tb,$(BENCH_RTL) $(sort $(wildcard sim/models/*.v)) tb/merlin_prach_tb.sv tb/latency_table_tb.sv,+test=directed +cases=$(LATENCY_CASES) +period_ns=$(BENCH_PERIOD_NS)) \
 	  > $(LATENCY_DIR)/directed.log 2>&1; \
-	$(PYTHON_EXE) scripts/latency_table.py $(LATENCY_DIR)/directed.log --exit-code $$? > $(LATENCY_DIR)/table.txt; \
+	$(PYTHON_EXE) scripts/latency_table.py $(LATENCY_DIR)/directed.log --exit-code $$? --rst $(LATENCY_DOC) > $(LATENCY_DIR)/table.txt; \
 	result=$$?; cat $(LATENCY_DIR)/table.txt; exit $$result
 
 # Occasion 2 of zero_delay is expected one cycle late, so the comparison must fail.
@@ -171,7 +172,8 @@ latency-compare-case:
 	rm -rf $(LATENCY_CASE_DIR) && mkdir -p $(LATENCY_CASE_DIR)
 	cp -r $(dir $(wildcard tests/cases/*/case.hex)) $(LATENCY_CASE_DIR)/
 	cp tests/cases/latency_late_accept.hex $(LATENCY_CASE_DIR)/zero_delay/accept_cycles.hex
-	@if $(MAKE) --no-print-directory latency-compare LATENCY_CASES=$(LATENCY_CASE_DIR) LATENCY_DIR=$(LATENCY_DIR)/case; then \
+	@if $(MAKE) --no-print-directory latency-compare LATENCY_CASES=$(LATENCY_CASE_DIR) LATENCY_DIR=$(LATENCY_DIR)/case \
+	    LATENCY_DOC=$(LATENCY_DIR)/case/latency.rst; then \
 	  echo "latency-compare passed an accept cycle that differs from tests/cases/latency_late_accept.hex"; exit 1; fi
 	@grep -q "^zero_delay *accept *2 *2310 *2309  differs by -1" $(LATENCY_DIR)/case/table.txt \
 	  || { echo "latency-compare failed, but not on occasion 2 of zero_delay"; exit 1; }
