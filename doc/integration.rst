@@ -58,7 +58,7 @@ give every pin exactly.
      - Layers
      - Note
    * - PRACH input (``prach_*``)
-     - 519
+     - 520
      - west, within the spine (y 167.3 to 217.3 um)
      - M4 and M6
      - the front end sits next to the west edge
@@ -75,7 +75,7 @@ give every pin exactly.
    * - ``core_clk``, ``hclk``, ``core_rst_n``
      - 3
      - north, as above
-     - M5
+     - ``core_clk`` and ``core_rst_n`` on M7, ``hclk`` on M5
      - the clock trees' roots are in the hub below
    * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 20
@@ -453,12 +453,14 @@ is missing or a view comes out empty.
      - The router's extraction of the final layout with the kit's RC rules,
        not the sign-off extraction. The top's SPEF holds its own nets, so
        the lane's SPEF is read for each of ``u_lane0`` to ``u_lane3``.
-   * - SDC
-     - The level's constraints, one file for both modes. The Tcl or
-       environment variable ``SIGNOFF_MODE`` selects ``func`` (the default)
-       or ``scan_shift``. The file sources the sign-off command's helper for
-       the mean clock arrival, so it reads only where that command is
-       installed.
+   * - SDC by mode
+     - ``LEVEL_func.sdc`` and ``LEVEL_scan_shift.sdc``, written by the router
+       from the final database and parasitics with the port budgets resolved
+       to numbers at SS, so that they read in any timer. The project's own
+       constraints (``LEVEL.sdc``, one file for both modes, selected by
+       ``SIGNOFF_MODE``) are handed off too; they source the sign-off
+       command's helper for the mean clock arrival and read only where that
+       command is installed.
 
 Kit set-up
 ==========

@@ -179,12 +179,21 @@ check-ir-rails-case:
 # The lane's come from prach_lane-abstract. The top's LEF and Liberty are
 # written from its final database, one session a corner.
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := .gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc
+HANDOFF_MODES := func scan_shift
+HANDOFF_VIEWS := .gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 handoff_inputs = $(LANE_GDS) $(LANE_VIEWS)/prach_lane.lef $(addprefix $(LANE_VIEWS)/prach_lane_,ss.lib tt.lib ff.lib) \
-  $(LANE_NETLIST) $(LANE_SPEF) $(LANE_VIEWS)/prach_lane.sdc \
+  $(LANE_NETLIST) $(LANE_SPEF) $(LANE_VIEWS)/prach_lane.sdc $(LANE_PNR_DIR)/eco.odb \
   $(TOP_GDS) $(TOP_PNR_DIR)/eco.odb $(TOP_NETLIST) $(TOP_SPEF) $(TOP_SDC)
 top_views = $(call pnr_env,merlin_prach) PNR_DIR=$(TOP_PNR_DIR) VIEW_DIR=$(HANDOFF_DIR)/merlin_prach TIMING_MODEL=1 TIMING_HOOKS=$(TIMING_HOOKS) \
   CORNERS=$(1) $(2) $(PNR_RUN) -log $(HANDOFF_DIR)/merlin_prach/views_$(1).log flow/common/abstract.tcl
+
+# The SDC copies source /opt/signoff/sdc.tcl for the port budgets. Each level
+# also gets one SDC a mode that reads without it, its budgets resolved against
+# the register of the routed tree nearest the mean clock arrival at SS. At TT
+# and FF that register lies within 2 ps of the corner's own mean.
+handoff_sdc = $(call pnr_env,$(1)) PNR_DIR=$(2) SDC_FILE=$(3) SPEF_FILE=$(4) CORNERS=slow \
+  SIGNOFF_MODE=$(5) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(5).sdc \
+  $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(5).log flow/common/handoff_sdc.tcl
 
 handoff: THREADS = $(CHECK_THREADS)
 handoff: $(KIT_STAMP)
@@ -203,7 +212,15 @@ handoff: $(KIT_STAMP)
 	$(call top_views,slow,ABSTRACT=1)
 	$(call top_views,typical)
 	$(call top_views,fast)
+	$(call handoff_sdc,prach_lane,$(LANE_PNR_DIR),$(LANE_VIEWS)/prach_lane.sdc,$(LANE_SPEF),func)
+	$(call handoff_sdc,prach_lane,$(LANE_PNR_DIR),$(LANE_VIEWS)/prach_lane.sdc,$(LANE_SPEF),scan_shift)
+	$(call handoff_sdc,merlin_prach,$(TOP_PNR_DIR),$(TOP_SDC),$(TOP_SPEF),func)
+	$(call handoff_sdc,merlin_prach,$(TOP_PNR_DIR),$(TOP_SDC),$(TOP_SPEF),scan_shift)
 	@for level in $(LEVELS); do for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$level/$$level$$view || { echo "handoff: $$level$$view was not made"; exit 1; }; \
+	done; done
+	@for mode in $(HANDOFF_MODES); do for level in $(LEVELS); do \
+	  if grep -Eq '^[[:space:]]*source[[:space:]]' $(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc; then \
+	    echo "handoff: $${level}_$$mode.sdc sources a file"; exit 1; fi; \
 	done; done
 	ls -l $(HANDOFF_DIR)/*

@@ -1,0 +1,14 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+# final layout
+read_db $pnr_dir/eco.odb
+foreach corner $corners { read_spef -corner $corner $::env(SPEF_FILE) }
+
+# The SPEF is read before the SDC, so that the port budgets take their
+# reference register from the routed tree. Without it the lane's mean clock
+# arrival at SS reads 157 ps instead of 229 ps.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp $::env(HANDOFF_SDC)
