@@ -1,29 +1,30 @@
 name,figure,value
-merlin_prach,bench_cycles,74307
-merlin_prach,bench_idle_end_ns,51242.2
-merlin_prach,bench_idle_start_ns,47104.6
+merlin_prach,bench_cycles,74310
+merlin_prach,bench_idle_end_ns,51244.3
+merlin_prach,bench_idle_start_ns,47106.7
 merlin_prach,bench_root_cycles,512
-merlin_prach,bench_workload_end_ns,46966.7
-merlin_prach,bench_workload_start_ns,464.928
-merlin_prach,cell_area_um2,4825.27
+merlin_prach,bench_workload_end_ns,46968.8
+merlin_prach,bench_workload_start_ns,466.997
+merlin_prach,cell_area_um2,4963.41
 merlin_prach,core_area_um2,205276
 merlin_prach,die_area_um2,207266
-merlin_prach,excepted_endpoints,2987
-merlin_prach,exceptions,16
-merlin_prach,hold_slack_ns,0.010139
+merlin_prach,die_aspect,1.40014
+merlin_prach,excepted_endpoints,1629
+merlin_prach,exceptions,15
+merlin_prach,hold_slack_ns,0.012066
 merlin_prach,max_delays_ns,13.1896
 merlin_prach,period_ns,0.6896
-merlin_prach,power_mw,798.257
-merlin_prach,setup_slack_ns,0.010405
-merlin_prach,synth_cells,18854
-merlin_prach,timed_endpoints,25678
-merlin_prach,wire_length_um,428523
-prach_lane,bench_cycles,74307
-prach_lane,bench_idle_end_ns,51242.2
-prach_lane,bench_idle_start_ns,47104.6
+merlin_prach,power_mw,797.873
+merlin_prach,setup_slack_ns,0.007614
+merlin_prach,synth_cells,18026
+merlin_prach,timed_endpoints,25852
+merlin_prach,wire_length_um,418433
+prach_lane,bench_cycles,74310
+prach_lane,bench_idle_end_ns,51244.3
+prach_lane,bench_idle_start_ns,47106.7
 prach_lane,bench_root_cycles,512
-prach_lane,bench_workload_end_ns,46966.7
-prach_lane,bench_workload_start_ns,464.928
+prach_lane,bench_workload_end_ns,46968.8
+prach_lane,bench_workload_start_ns,466.997
 prach_lane,cell_area_um2,16277
 prach_lane,core_area_um2,29518.4
 prach_lane,die_area_um2,37074.9
@@ -31,7 +32,7 @@ prach_lane,excepted_endpoints,8
 prach_lane,exceptions,5
 prach_lane,hold_slack_ns,0.012183
 prach_lane,period_ns,0.6896
-prach_lane,power_mw,174.524
+prach_lane,power_mw,174.519
 prach_lane,setup_slack_ns,0.006244
 prach_lane,synth_cells,93417
 prach_lane,timed_endpoints,50268
