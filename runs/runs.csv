@@ -40,3 +40,7 @@ signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),eco,0.2,0.0
 signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),sign-off SS/FF extracted,-9.5,-0.017,,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),eco,10.1,0.0,13.4,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),sign-off SS/FF extracted,1.0,0.0,13.3,0,0,
+closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,eco,10.6,0.0,14.1,0,0,
+closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,sign-off SS/FF extracted,7.6,0.0,12.1,0,0,207266
+closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.20,eco,-11.8,-0.191,,0,0,
+closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.18,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,37075
