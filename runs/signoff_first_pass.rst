@@ -84,7 +84,7 @@ Diagnosis, as far as it went in this run:
   from both the RTL and the synthesized netlist. ``[[inserted]]`` takes only
   ports, and ``u_lane*/scan_in*`` was refused there. Wiring the lanes into
   the chains in the RTL, with the top segment after the lanes, would make the
-  lane inputs the same in all three netlists. eqcheck proves the routed top
+  lane inputs the same in all three netlists. The equivalence checker proves the routed top
   equal to the RTL with ``scan_en`` at 0 (``make equiv-merlin_prach-layout``).
 - Core reset crossing. Synthesis maps the test-mode bypass of
   ``reset_sync`` (``reset = test_mode ? !core_rst_n : !synced``) to an
