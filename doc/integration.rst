@@ -224,10 +224,10 @@ testbench's sustained workload.
    * - ``merlin_prach`` with its lanes
      - 798 mW
      - 1.14 A
-     - 1.52% (10.6 mV)
-     - 1.30% (9.1 mV)
+     - 1.519% (10.6 mV)
+     - 1.297% (9.1 mV)
      - 2.0%
-     - top of 0d4d752 with that lane
+     - top of e290600 with that lane
    * - both levels
      -
      -
@@ -371,9 +371,9 @@ setup by 17 ps at sign-off, so the macros keep straps of 0.12 um every
      - 1.46% (10.2 mV)
      - 1.11% (7.8 mV)
      - ``u_lane3`` centre for VDD, ``u_accumulator.u_bank_7_1`` for VSS
-   * - the grid above, 16 um pads (top of 0d4d752)
-     - 1.52% (10.6 mV)
-     - 1.30% (9.1 mV)
+   * - the grid above, 16 um pads (top of e290600)
+     - 1.519% (10.6 mV)
+     - 1.297% (9.1 mV)
      - ``u_accumulator.u_bank_1_0`` for VDD, ``u_accumulator.u_bank_7_1``
        for VSS
 
@@ -387,7 +387,7 @@ Core chain k enters at ``scan_in[k]``, runs through chain k of ``u_lane0`` to
 clocks at 100 MHz or less. Only ``func`` and ``scan_shift`` are constrained,
 so capture with ``test_mode`` high is not timed.
 
-.. list-table:: Chains (lane of 46020f1, top of 0d4d752)
+.. list-table:: Chains (lane of 46020f1, top of e290600)
    :header-rows: 1
 
    * - Chains
@@ -396,12 +396,18 @@ so capture with ``test_mode`` high is not timed.
      - Flops in the top
      - Length
      - ``scan_out`` polarity
-   * - 0, 1, 2, 4, 5, 6
+   * - 0, 2, 5
      - ``core_clk``
      - 1,503
      - 575
      - 6,587
      - inverted
+   * - 1, 4, 6
+     - ``core_clk``
+     - 1,503
+     - 576
+     - 6,588
+     - true
    * - 3, 7
      - ``core_clk``
      - 1,504
@@ -501,13 +507,12 @@ corner with its delays derated by 10% each way. Every figure that rests on
 it is an estimate:
 
 * setup and hold of each path that starts or ends at a memory pin, such as
-  the top's worst setup path at sign-off (``u_accumulator.u_bank_4_1``
-  ``rd_out[5]`` to ``data_even[5]``, +1.0 ps at SS, top of 0d4d752)
+  the accumulator's read path (``data_odd[17]``, +29.6 ps at SS)
 * every power figure above, and the static drops that rest on them
 
-The figures above come from the whole sign-off runs of the lane at 46020f1,
-which gave SIGNOFF PASS, and of the top at 0d4d752 with that lane's views.
-The top is not signed off. Its run fails the port skew at the core reset's
-synchronizer (57.3 ps against 34.5 ps at SS) and one gate-level start of the
-run with both resets, and it was stopped before its DRC and level checks
-finished. The hand-off views have not been written from these layouts.
+The figures above come from the whole sign-off runs of the lane (layout of
+46020f1, SIGNOFF PASS) and of the top (layout of e290600, every check passing
+but ``levels``, which read the lane's report from before the last RTL
+change), both started on cc38d90. The design is not signed off, because the
+lane's routed utilization is 63.49% against 63%. The hand-off views in
+``build/handoff`` are written from these layouts by ``make handoff``.
