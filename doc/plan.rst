@@ -692,6 +692,13 @@ The die follows from the lane:
      - 538.70 x 384.75 um (207,265 um2)
      - core and a 1.08 um margin
 
+The specification's outline limits, set at RTL freeze, are at most
+212,000 um2 for the die with a width over height of 1.35 to 1.45, and at most
+37,500 um2 for a lane, which leaves room for a lane core of up to seven more
+rows (222.21 x 164.97 um). The router's repair spends such room on speed:
+that tallest lane routed at 63.02% and missed setup by 11.8 ps, against
+63.49% and +6.2 ps for the outline above, which therefore stays.
+
 The spine holds the top's logic. The lanes' pins leave the spine edges within
 76 um of the centre, and the hub there (156 um wide) holds the lane fan-out
 registers, the combiner, the scheduler, the clock roots and the fabric
