@@ -73,6 +73,21 @@ through five buffers across the spine to its select gate and then four more
 to ``data_even[5]``. Each pair now selects its half beside its own macros
 (kept wires), so one word per pair crosses the spine.
 
+Pictures
+========
+
+The routed lane (``doc/prach_lane_routed.png``) shows the 20 macros in one
+row along the north edge of its own frame, the register files at the west
+end and the sixteen 256x32 macros as eight flipped pairs towards the
+interface corner, with the empty pin channels between the pairs. The pins
+sit at the east end of the south edge and on the east edge, which is the
+corner that each copy turns to the die centre. The top
+(``doc/merlin_prach_routed.png``) shows the lanes 2x2, the input pipeline
+along the west half of the spine, the hub under the north pins, the
+accumulator row in the east half and the report logic at the east end. The
+global router left no overflow at either level, so no congestion map was
+needed.
+
 Results
 =======
 The lane's layout is that of 46020f1 (its synthesized netlist is unchanged,
