@@ -559,8 +559,8 @@ The latencies that these stores set (``C_DRAIN_LANE`` of 258 cycles,
 ``C_DRAIN`` of 273 and the root spacing of 512) reach the ports through the
 occasion and report cycles, which run ``test=directed`` compares with the
 model's. The generated document Occasion-pipeline latency lists every such
-cycle beside the model's, case by case (``make latency-compare``): 448 cycles
-in 12 cases, none differing, on the RTL of 6195fd2, and ``FIGURE
+cycle beside the model's, case by case (``make latency-compare``): 450 cycles
+in 12 cases, none differing, on the RTL of 38a14c6, and ``FIGURE
 root_cycles`` 512. The read cycle's
 timing rests on the kit's typical-only memory views and is an estimate
 (integration notes, section Estimates and open items).

@@ -680,19 +680,23 @@ so that the lag powers of a root lie within 2% of their mean and the noise
 threshold at K = 16 falls among them. The interferer's level on the first
 antenna of each lane puts the lane's energy E less than 8 above a step of T in
 two lanes and at most 8 below one in the other two, so that a loss of 8 in E
-lowers T in the first and a gain of 8 raises it in the others. Four occasions
-alternate carriers and occasion buffer copies, each a repetition of its own,
-and the lanes swap roles after the first two. THRESHOLD is 0 and ZONE_WIDTH 2,
-and a step of any lane's threshold changes at least eight reported peaks
-through the weight.
+lowers T in the first and a gain of 8 raises it in the others. Five occasions
+alternate carriers and occasion buffer copies, each a repetition of its own.
+The lanes swap roles after the first two, and the fifth keeps the roles of the
+fourth, so that every copy is also filled right after the other copy held
+energies in the same roles. An energy bit whose write enable is inverted keeps
+the value of the other copy's last sum, and bits 3 to 19 of an energy this
+close to a step are all ones below it and all zeros above it, so such a bit
+moves E across its step. THRESHOLD is 0 and ZONE_WIDTH 2, and a step of any
+lane's threshold changes at least eight reported peaks through the weight.
 """)
     case.sustained = True
     case.pick_threshold = False
     case.setup[0] = CarrierSetup(2, 1, 16, 2, root_u=[25, 113] + [1] * 6)
     case.setup[1] = CarrierSetup(2, 1, 16, 2, root_u=[7, 88] + [1] * 6)
-    for index in range(4):
+    for index in range(5):
         carrier = index % 2
-        rising = [(lane + index // 2) % 2 == 1 for lane in range(datapath.LANES)]
+        rising = [(lane + min(index, 3) // 2) % 2 == 1 for lane in range(datapath.LANES)]
         samples = threshold_edge(case.rng, case.setup[carrier], rising, 13500, 40, 7)
         case.plans.append(OccasionPlan(carrier, 0, index // 2, 7, samples=samples))
     return case
