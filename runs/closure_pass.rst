@@ -109,8 +109,18 @@ cc38d90 and recorded in ``runs/signoff.csv``.
 
 The top's ``levels`` failure is the order of the runs: the top's run read
 the lane's report of 46020f1, made before the lane's check-arming change,
-while the lane's new run was still going. The release runs judge both
-levels again with the new lane report in place.
+while the lane's new run was still going. The release runs of 38a14c6 then
+judged both levels again with the new lane report in place, and compared
+their figures with the record::
+
+   PASS  levels       1 of 1 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The command refuses ``--record`` together with ``--release``, so the figures
+in ``runs/signoff.csv`` are those of the whole runs.
 
 .. list-table::
    :header-rows: 1
