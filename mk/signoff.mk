@@ -36,7 +36,7 @@ LAYOUT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEF
 SIGNOFF_CHECKS := check-flat-timing check-slvt-share check-lane-floorplan check-ir-rails
 OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power latency-compare
 
-.PHONY: signoff signoff-build signoff-checks signoff-checks-cases handoff \
+.PHONY: signoff signoff-runs signoff-build signoff-checks signoff-checks-cases handoff \
   $(SIGNOFF_CHECKS) $(addsuffix -case,$(SIGNOFF_CHECKS))
 
 # After the sign-off runs, flat timing reads their extraction. RC rules are
@@ -44,14 +44,34 @@ OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power lat
 SIGNOFF_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef
 
 # Every level is rebuilt in order, the lane's views between the levels. The
-# sign-off runs and the checks then all run, and the target fails at the end
-# if any of them failed.
+# two sign-off runs then go side by side with the checks that read only the
+# layouts, and the checks that read the runs' extraction follow. The lane's
+# run takes about half as long as the top's, whose level check reads the
+# lane's report at its end; a top run that finds no fresh lane report fails
+# that check. The target fails at the end if any part failed.
+SIGNOFF_LOG_DIR := build/signoff-logs
+LATE_CHECKS := check-flat-timing check-ir-rails
+EARLY_CHECKS := $(filter-out $(LATE_CHECKS),$(OWN_CHECKS))
+
 signoff: signoff-build
-	@failed=""; \
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_LOG_DIR); failed=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(CHECK_THREADS) || failed="$$failed signoff:$$level"; \
+	  rm -f $(SIGNOFF_LOG_DIR)/$$level.exit; \
+	  ( signoff run signoff/$$level.toml -j $(CHECK_THREADS) > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOG_DIR)/$$level.exit ) & \
 	done; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(EARLY_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; \
+	  test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.exit 2>/dev/null)" = 0 || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(LATE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_PARASITICS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
