@@ -50,6 +50,10 @@ SIGNOFF_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(TO
 # lane's report at its end; a top run that finds no fresh lane report fails
 # that check. The target fails at the end if any part failed.
 SIGNOFF_LOG_DIR := build/signoff-logs
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs. Each level
+# rewrites only its own rows, and the lane's run ends long before the top's.
+SIGNOFF_FLAGS ?=
 LATE_CHECKS := check-flat-timing check-ir-rails
 EARLY_CHECKS := $(filter-out $(LATE_CHECKS),$(OWN_CHECKS))
 
@@ -60,7 +64,7 @@ signoff-runs:
 	@mkdir -p $(SIGNOFF_LOG_DIR); failed=""; \
 	for level in $(LEVELS); do \
 	  rm -f $(SIGNOFF_LOG_DIR)/$$level.exit; \
-	  ( signoff run signoff/$$level.toml -j $(CHECK_THREADS) > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
+	  ( signoff run signoff/$$level.toml -j $(CHECK_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOG_DIR)/$$level.exit ) & \
 	done; \
 	for check in $(EARLY_CHECKS); do \
