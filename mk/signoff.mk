@@ -44,11 +44,13 @@ OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power lat
 SIGNOFF_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef
 
 # Every level is rebuilt in order, the lane's views between the levels. The
-# two sign-off runs then go side by side with the checks that read only the
-# layouts, and the checks that read the runs' extraction follow. The lane's
-# run takes about half as long as the top's, whose level check reads the
-# lane's report at its end; a top run that finds no fresh lane report fails
-# that check. The target fails at the end if any part failed.
+# top's sign-off run then goes beside the lane's run and, after it, the checks
+# that read only the layouts; the checks that read the runs' extraction
+# follow. The top's level check reads the lane's report at its end, about 50
+# minutes after the lane's run has ended. The lane's run and the early checks
+# go one after the other, because either beside the top's run already takes
+# about 40 of the machine's 47 GB. The target fails at the end if any part
+# failed.
 SIGNOFF_LOG_DIR := build/signoff-logs
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs. Each level
@@ -56,17 +58,16 @@ SIGNOFF_LOG_DIR := build/signoff-logs
 SIGNOFF_FLAGS ?=
 LATE_CHECKS := check-flat-timing check-ir-rails
 EARLY_CHECKS := $(filter-out $(LATE_CHECKS),$(OWN_CHECKS))
+signoff_level = signoff run signoff/$(1).toml -j $(CHECK_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_LOG_DIR)/$(1).exit
 
 signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-runs
 
 signoff-runs:
-	@mkdir -p $(SIGNOFF_LOG_DIR); failed=""; \
-	for level in $(LEVELS); do \
-	  rm -f $(SIGNOFF_LOG_DIR)/$$level.exit; \
-	  ( signoff run signoff/$$level.toml -j $(CHECK_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$$level.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOG_DIR)/$$level.exit ) & \
-	done; \
+	@mkdir -p $(SIGNOFF_LOG_DIR); rm -f $(SIGNOFF_LOG_DIR)/*.exit; failed=""; \
+	( $(call signoff_level,merlin_prach) ) & \
+	$(call signoff_level,prach_lane); \
 	for check in $(EARLY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
