@@ -44,21 +44,18 @@ OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power lat
 SIGNOFF_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef
 
 # Every level is rebuilt in order, the lane's views between the levels. The
-# top's sign-off run then goes beside the lane's run and, after it, the checks
-# that read only the layouts; the checks that read the runs' extraction
-# follow. The top's level check reads the lane's report at its end, about 50
-# minutes after the lane's run has ended. The lane's run and the early checks
-# go one after the other, because either beside the top's run already takes
-# about 40 of the machine's 47 GB. The target fails at the end if any part
-# failed.
+# lane's sign-off run goes beside the checks that read only the layouts. The
+# top's run follows on its own, since its power, IR and level checks read the
+# lane's report, which a run writes only at its end. The checks that read the
+# runs' extraction come last. The target fails at the end if any part failed.
 SIGNOFF_LOG_DIR := build/signoff-logs
+SIGNOFF_JOBS := 8
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs. Each level
-# rewrites only its own rows, and the lane's run ends long before the top's.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 LATE_CHECKS := check-flat-timing check-ir-rails
 EARLY_CHECKS := $(filter-out $(LATE_CHECKS),$(OWN_CHECKS))
-signoff_level = signoff run signoff/$(1).toml -j $(CHECK_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_LOG_DIR)/$(1).exit
 
 signoff: signoff-build
@@ -66,12 +63,12 @@ signoff: signoff-build
 
 signoff-runs:
 	@mkdir -p $(SIGNOFF_LOG_DIR); rm -f $(SIGNOFF_LOG_DIR)/*.exit; failed=""; \
-	( $(call signoff_level,merlin_prach) ) & \
-	$(call signoff_level,prach_lane); \
+	( $(call signoff_level,prach_lane) ) & \
 	for check in $(EARLY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait; \
+	$(call signoff_level,merlin_prach); \
 	for level in $(LEVELS); do \
 	  echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; \
 	  test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.exit 2>/dev/null)" = 0 || failed="$$failed signoff:$$level"; \
