@@ -162,5 +162,6 @@ in ``runs/signoff.csv`` are those of the whole runs.
      - none listed
      - lane 1 of 1, top 4 of 4 caught
 
-Not run: ``make signoff`` as one invocation (its parts ran separately on
-the same commit); a DRC of the windows that the deck did not draw.
+Not run here: ``make signoff`` as one invocation (its parts ran separately
+on the same commit; it ran whole later, ``runs/make_signoff.rst``); a DRC of
+the windows that the deck did not draw.

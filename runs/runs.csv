@@ -44,3 +44,5 @@ closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,eco,10.
 closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,sign-off SS/FF extracted,7.6,0.0,12.1,0,0,207266
 closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.20,eco,-11.8,-0.191,,0,0,
 closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.18,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,37075
+make_signoff,prach_lane,clean checkout of 83760ef (layout as 46020f1),sign-off SS/FF extracted,6.2,0.0,12.2,0,0,37075
+make_signoff,merlin_prach,clean checkout of 83760ef (layout as e290600),sign-off SS/FF extracted,7.6,0.0,12.1,0,0,207266

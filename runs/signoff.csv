@@ -14,7 +14,7 @@ merlin_prach,exceptions,15
 merlin_prach,hold_slack_ns,0.012066
 merlin_prach,max_delays_ns,13.1896
 merlin_prach,period_ns,0.6896
-merlin_prach,power_mw,797.873
+merlin_prach,power_mw,797.852
 merlin_prach,setup_slack_ns,0.007614
 merlin_prach,synth_cells,18026
 merlin_prach,timed_endpoints,25852

@@ -1,0 +1,119 @@
+=========================
+The whole sign-off target
+=========================
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each, and runs the project's own checks. Each attempt
+below was started with ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone of main under ``/var/cache``, with ``build/`` a plain folder of that
+clone. The rebuild took about 10 minutes each time, since the router repeats
+its stages from identical inputs, and gave the same final DEFs as the
+release runs of 38a14c6 (SHA-256 ``d3869c65...`` for the lane, ``4164f086...``
+for the top).
+
+Both runs beside the early checks (034914c)
+===========================================
+
+The target started both levels' runs together and ran the checks that read
+only the layouts beside them. Twenty minutes in, the kernel stopped the
+top's run for memory::
+
+   Out of memory: Killed process 10701 (python3) ... anon-rss:13725972kB
+
+The two runs alone reached 37.7 GB of the machine's 47 GB (sampled every
+30 s), and the idle-power check adds two gate-level simulations of about
+6 GB each. The target was stopped. The next commit ran the lane's run first
+and the early checks after it, beside the top's run.
+
+The top beside the lane (0cb24ef)
+=================================
+
+This attempt ran to its end in 126 minutes and failed::
+
+   prach_lane: SIGNOFF PASS prach_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   merlin_prach: SIGNOFF FAIL merlin_prach (not signed off): 26 passed; failed: power, ir, levels; ...
+   ERROR power  macro.report: there is no file build/signoff/prach_lane/report.json
+   make signoff: FAIL: signoff:merlin_prach check-ir-rails
+
+A sign-off run empties its folder when it starts and writes its report only
+at its end, and the top's power, IR and level checks read the lane's report
+(the lane's power, its drop and its verdict). In the earlier whole runs a
+lane report was already in place, from an older run. From a clean checkout
+the top's run must therefore follow the lane's. The check of IR per rail
+failed for the same reason. Every other part passed: the lane's run, the
+top's 26 other checks (setup +7.6 ps at SS, hold +12.1 ps at FF, port skew
+10.4 ps, DRC with no judged marker), flat timing, SLVT share, the lane
+floorplan, the withdrawn shape, the four-state check, every scan chain, idle
+power (1.36%) and the latency table.
+
+Since 83760ef the target runs the lane's run beside the early checks, then
+the top's run alone, both at 8 jobs, and then flat timing and IR per rail.
+
+The lane first, then the top (83760ef)
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record``, started at 12:52 and ended with
+exit 0 after 5,735 s (96 minutes): about 10 for the rebuild, 30 for the
+lane's run beside the early checks, 48 for the top's run and 2 for flat
+timing and IR per rail. Memory peaked at 39.2 GB, with the lane's run
+beside the idle-power simulations::
+
+   prach_lane: SIGNOFF PASS prach_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   merlin_prach: SIGNOFF PASS merlin_prach: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   PASS  levels  prach_lane: build/signoff/prach_lane/report.json says PASS
+   ok   lane utilization 63.49% (target 63%), listed as floorplan_lane_utilization
+   idle power: 1.36% of the workload's standard-cell power (limit 15%)
+   450 cycles compared in 12 cases, 0 differ
+   ir_rails: PASS
+   make signoff: PASS
+
+The clone lies outside the project's parent folder, so ``lock`` had nothing
+to compare there; ``signoff lock`` passes in the working checkout. With
+``--record`` the runs write their figures to ``runs/signoff.csv`` instead of
+comparing them. Against the record of cc38d90 only the top's power moved,
+from 797.873 to 797.852 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup func SS / TT / FF (ps)
+     - +6.2 / +179.1 / +221.3
+     - +7.6 / +105.5 / +143.2
+   * - hold func SS / TT / FF (ps)
+     - +32.9 / +20.4 / +12.2
+     - +32.0 / +18.5 / +12.1
+   * - setup scan_shift SS (ns)
+     - +7.210
+     - +6.453
+   * - TNS
+     - 0
+     - 0
+   * - port skew func SS (ps, at most 34.5)
+     - 16.4
+     - 10.4
+   * - DRC, router violations, overflow
+     - pass, 0, 0
+     - pass (0 judged markers), 0, 0
+   * - IR drop VDD / VSS
+     - 0.975% / 0.916%
+     - 1.519% / 1.297% (sums 2.494% / 2.213%)
+   * - coverage lines / branches
+     - 92.8% / 91.3%
+     - 94.5% / 93.7%
+   * - mutants all / control
+     - 26 of 30 / 20 of 20
+     - 27 of 30 / 19 of 20
+   * - faults
+     - 1 of 1
+     - 4 of 4
+
+Flat timing: func SS setup +6.2 ps and hold +17.2 ps, FF setup +144.6 ps
+and hold +11.9 ps; scan_shift SS setup +6,453 ps, FF hold +11.9 ps. SLVT
+share 23.54% of the design's cells. Every scan chain shifts (6,587 to 6,592
+flops, fabric 798). The withdrawn-shape check read 22 netlists, DEFs, LEFs
+and GDS files of the build (the hand-off views are not part of this
+target). The lane's utilization of 63.49% stays listed in
+``signoff/pending``, so the design is not signed off.
