@@ -19,5 +19,12 @@ proc hook_design_loaded {} {
   set_opt_config -area_per_period 20 -close_reachable 1
 }
 
+# Hold repair pads ends that already meet the margin, for coupling to come
+# (RSZ-9495), by up to 0.6% of area at each call. In the lane's ECO 47 ends
+# under the margin took 1,737 buffers. The lane's ends keep the margin alone.
+if {$level eq "prach_lane"} {
+  dict set tool_options hold_repair {-hold_missed_only}
+}
+
 # top
 if {$level eq "merlin_prach"} { source tools/laypnr_merlin_prach.tcl }
