@@ -48,7 +48,7 @@ trim_slvt $slvt_share_limit
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $eco_margin
 spend_slvt $slvt_share_limit $eco_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $pnr_dir/eco_drc.rpt {*}[tool_options detailed_route]

@@ -14,7 +14,7 @@ report_worst_slack -min -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

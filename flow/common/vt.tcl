@@ -12,6 +12,18 @@ proc vt_swappable {master} {
   return 1
 }
 
+# Cells of the clock tree stay LVT too. A path's pins run from the clock
+# source, so without this the spending swapped 95 tree buffers, which moved
+# the capture clocks of other paths as well.
+proc on_clock_network {cell} {
+  set inst [[ord::get_db_block] findInst [get_name $cell]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 proc slvt_count {} {
   set cells 0
   set slvt 0
@@ -77,7 +89,7 @@ proc spend_slvt {share_limit {target_ps 0}} {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} { continue }
         set master [get_property $cell ref_name]
-        if {[string match *_SL $master] || ![vt_swappable $master]} { continue }
+        if {[string match *_SL $master] || ![vt_swappable $master] || [on_clock_network $cell]} { continue }
         replace_cell $cell [vt_twin $master SL]
         incr swapped
         incr budget -1
