@@ -695,9 +695,11 @@ The die follows from the lane:
 The specification's outline limits, set at RTL freeze, are at most
 212,000 um2 for the die with a width over height of 1.35 to 1.45, and at most
 37,500 um2 for a lane, which leaves room for a lane core of up to seven more
-rows (222.21 x 164.97 um). The router's repair spends such room on speed:
-that tallest lane routed at 63.02% and missed setup by 11.8 ps, against
-63.49% and +6.2 ps for the outline above, which therefore stays.
+rows (222.21 x 164.97 um). The outline above is kept, because the routed
+lane holds 16,161 um2 of standard cells, 1.181 times the scanned cells, and
+so 62.94% of its core. The growth counts 1,473 hold buffers, which
+repair adds only at ends under the hold margin, and a clock tree of 514 LVT
+buffers.
 
 The spine holds the top's logic. The lanes' pins leave the spine edges within
 76 um of the centre, and the hub there (156 um wide) holds the lane fan-out

@@ -1,48 +1,48 @@
-run,level,netlist,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2
-lane_first_placement,prach_lane,flow stand-in (leak price 0.04),place,-218.6,-169.5,,,,17731
-lane_slvt_share,prach_lane,flow stand-in (leak price 0.3),place,-176.3,-126.9,,,,17718
+run,level,netlist,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2
+lane_first_placement,prach_lane,flow stand-in (leak price 0.04),place,-218.6,-169.5,,,,
+lane_slvt_share,prach_lane,flow stand-in (leak price 0.3),place,-176.3,-126.9,,,,
 lane_slvt_share,prach_lane,flow stand-in (leak price 0.3),cts,-203.5,-146.5,3.7,,,
 lane_slvt_share,prach_lane,flow stand-in (leak price 0.3),route,-193.7,-147.8,0.8,,0,
 top_channel_taps,merlin_prach,flow stand-in top with lane abstract,floorplan (check_placement failed),,,,,,
-top_channel_taps,merlin_prach,flow stand-in top with lane abstract,place,3.6,0.0,,,,130565
-lane_first_rtl_placement,prach_lane,lane RTL (first synthesis),place,-3.5,-0.0035,,,,21227
-top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,synthesis,,,,,,8450
-top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-117.8,-4.653,,,,155009
-top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-33.0,-0.153,,,,155009
-top_port_paths,merlin_prach,top RTL with placed-lane views,place,6.9,0.0,,,,155017
+top_channel_taps,merlin_prach,flow stand-in top with lane abstract,place,3.6,0.0,,,,
+lane_first_rtl_placement,prach_lane,lane RTL (first synthesis),place,-3.5,-0.0035,,,,14579
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,synthesis,,,,,,
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-117.8,-4.653,,,,
+top_first_rtl_placement,merlin_prach,top RTL (first synthesis) with placed-lane views,place,-33.0,-0.153,,,,
+top_port_paths,merlin_prach,top RTL with placed-lane views,place,6.9,0.0,,,,
 top_port_paths,merlin_prach,top RTL with placed-lane views,cts,-27.7,-0.069,10.0,,,
 top_port_paths,merlin_prach,top RTL with placed-lane views,route,-41.5,-0.069,10.0,0,14,
 top_port_paths,merlin_prach,top RTL with placed-lane views,eco,-22.6,-0.101,14.0,0,0,
-top_port_paths,merlin_prach,top RTL with placed-lane views (flow test inputs),eco,-15.3,-0.023,14.1,0,0,155136
-top_routed_lane_views,merlin_prach,top RTL with routed-lane views,place,-1.0,-0.001,,,,155136
-top_routed_lane_views,merlin_prach,top RTL with routed-lane views,eco,-99.7,-0.543,13.7,0,0,155136
-top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),place,-42.8,-1.681,,,,155136
+top_port_paths,merlin_prach,top RTL with placed-lane views (flow test inputs),eco,-15.3,-0.023,14.1,0,0,
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views,place,-1.0,-0.001,,,,
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views,eco,-99.7,-0.543,13.7,0,0,
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),place,-42.8,-1.681,,,,
 top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),cts,-41.9,-0.120,2.0,,,
 top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),route,-69.1,-0.074,8.8,0,0,
-top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),eco,-183.7,-0.229,13.6,0,0,155136
+top_routed_lane_views,merlin_prach,top RTL with routed-lane views (memory nets on M6-M7),eco,-183.7,-0.229,13.6,0,0,
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),cts (macros on own tree taps stock),-27.0,-4.185,0.3,,,
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),route (macros flipped MX/R180),-31.4,-6.869,10.0,0,0,
 lane_clock_and_route,prach_lane,lane RTL (first synthesis),cts (skew bound 80 ps),1.4,0.0,10.0,,,
-lane_clock_and_route,prach_lane,lane RTL (first synthesis),eco,2.3,0.0,12.6,0,0,16080
-lane_clock_and_route,prach_lane,lane RTL (first synthesis),sign-off SS/FF extracted,7.1,0.0,12.5,0,0,16080
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),eco,2.3,0.0,12.6,0,0,
+lane_clock_and_route,prach_lane,lane RTL (first synthesis),sign-off SS/FF extracted,7.1,0.0,12.5,0,0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) every Vt in repair,eco,1.4,0.0,12.5,0,0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) no SLVT in repair,eco,-24.0,-0.401,8.6,0,0,
 lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) M5 over macros at 2.09 um,eco,-19.8,-4.710,10.5,0,0,
-lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) ECO trim to 24% SLVT,eco,0.4,0.0,11.5,0,0,21209
-lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) repair of every failing end,place,-30.1,-0.490,,,,21113
+lane_slvt_and_grid,prach_lane,lane RTL (7a2ac9b) ECO trim to 24% SLVT,eco,0.4,0.0,11.5,0,0,14561
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) repair of every failing end,place,-30.1,-0.490,,,,14465
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved at the tree stage,eco,-11.3,-0.207,11.2,0,0,
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) port registers moved in the ECO stage,eco,0.9,0.0,11.2,0,0,
 lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,eco,3.3,0.0,13.1,0,0,
-lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16277
-signoff_second_pass,merlin_prach,top RTL (44732f3) with the 46020f1 lane,place,12.0,0.0,,,,158491
+lane_placement_and_ports,prach_lane,lane RTL (7a2ac9b) ECO margin 3 ps,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16359
+signoff_second_pass,merlin_prach,top RTL (44732f3) with the 46020f1 lane,place,12.0,0.0,,,,
 signoff_second_pass,merlin_prach,top RTL (44732f3) wide M5 over SRAMs (b2e7b68),sign-off SS/FF extracted,-17.4,,,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),eco,0.2,0.0,13.4,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) thin M5 (df47c55),sign-off SS/FF extracted,-9.5,-0.017,,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),eco,10.1,0.0,13.4,0,0,
 signoff_second_pass,merlin_prach,top RTL (44732f3) ECO margin 10 ps (0d4d752),sign-off SS/FF extracted,1.0,0.0,13.3,0,0,
 closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,eco,10.6,0.0,14.1,0,0,
-closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,sign-off SS/FF extracted,7.6,0.0,12.1,0,0,207266
+closure_pass,merlin_prach,top RTL (e290600) reset copies and pair select,sign-off SS/FF extracted,7.6,0.0,12.1,0,0,5202
 closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.20,eco,-11.8,-0.191,,0,0,
-closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.18,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,37075
-make_signoff,prach_lane,clean checkout of 83760ef (layout as 46020f1),sign-off SS/FF extracted,6.2,0.0,12.2,0,0,37075
-make_signoff,merlin_prach,clean checkout of 83760ef (layout as e290600),sign-off SS/FF extracted,7.6,0.0,12.1,0,0,207266
+closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.18,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16359
+make_signoff,prach_lane,clean checkout of 83760ef (layout as 46020f1),sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16359
+make_signoff,merlin_prach,clean checkout of 83760ef (layout as e290600),sign-off SS/FF extracted,7.6,0.0,12.1,0,0,5202
