@@ -419,3 +419,37 @@ Not checked: the written SDC at TT and FF beyond the offsets above,
 ``scan_shift`` in OpenSTA, output hold arcs, and the Liberty arcs at other
 slews and loads. No DRC, LVS or sign-off timing was run on these views, and
 the figures that rest on the memories' typical-only views are estimates.
+
+Views of release 1.1
+====================
+
+``make handoff`` (4 threads, 15 s) wrote the views again at cb0b8e1 from
+the layouts of that commit, the recovered lane (``runs/lane_area_recovery.rst``)
+and the top laid out with its views. Both final DEFs equal those that
+``make signoff`` rebuilt from a clean checkout of cb0b8e1. What was read back:
+
+.. list-table:: Views of 1.1 against those read above
+   :header-rows: 1
+
+   * - Figure
+     - Above
+     - 1.1
+   * - outlines (LEF)
+     - 538.704 x 384.75 um, 224.37 x 165.24 um
+     - unchanged
+   * - pins (LEF, signal and supply)
+     - 707 top, 270 lane
+     - unchanged
+   * - minimum period at SS, top ``core_clk`` and ``hclk``
+     - 679.1 ps, 1133.0 ps
+     - 675.9 ps, 1155.4 ps
+   * - minimum period at SS, lane ``core_clk``
+     - 688.4 ps
+     - 687.7 ps
+   * - reference registers of the written ``func`` SDC
+     - as listed above
+     - lane ``u_engine_0.u_delay32.words[11][46]``, top ``core_clk``
+       ``u_ingress.w_data[451]``, top ``hclk`` ``u_cdc.shadow_1[73]``
+
+The port arcs, the read-back in a fresh session and the OpenSTA reading
+were not repeated on the 1.1 views.

@@ -282,3 +282,39 @@ derived (``doc/plan.rst``, Floorplan), so the outline stays:
 The lane's die stays 224.37 x 165.24 um (37,075 um2) and the top's 538.70 x
 384.75 um (207,266 um2). The sign-off figures of both levels are in
 ``runs/make_signoff.rst``.
+
+Runs table
+==========
+
+The area column of ``runs/runs.csv`` had held the router's design area
+(cells and macros, at the top also the lanes), the sign-off's cell area
+without taps and the die area, by row. It now holds the level's
+standard-cell area, taps and ties included, as the lane's utilization
+counts it. Lane design areas were converted by taking off the 6,647.9 um2
+of the lane's 20 macros, and the sign-off rows of the 46020f1 lane take the
+16,358.9 um2 measured above. Figures that could not be converted were
+taken out:
+
+.. list-table:: Area figures taken out of the runs table
+   :header-rows: 1
+
+   * - Rows
+     - Figure
+     - Meaning
+   * - ``lane_first_placement``, ``lane_slvt_share`` (place)
+     - 17,731 and 17,718 um2
+     - design area of the flow stand-in, whose macros are not on record
+   * - ``top_channel_taps``, ``top_first_rtl_placement``,
+       ``top_port_paths``, ``top_routed_lane_views``,
+       ``signoff_second_pass`` (place and ECO)
+     - 130,565 to 158,491 um2
+     - the top's design area, lanes and macros included
+   * - ``top_first_rtl_placement`` (synthesis)
+     - 8,450 um2
+     - synthesized area, not kept by class
+   * - ``lane_clock_and_route`` (ECO and sign-off)
+     - 16,080 um2
+     - sign-off cell area without taps, on an earlier outline
+   * - ``closure_pass`` and ``make_signoff`` (sign-off)
+     - 207,266 and 37,075 um2
+     - die areas of the top and the lane, given above

@@ -117,3 +117,78 @@ flops, fabric 798). The withdrawn-shape check read 22 netlists, DEFs, LEFs
 and GDS files of the build (the hand-off views are not part of this
 target). The lane's utilization of 63.49% stays listed in
 ``signoff/pending``, so the design is not signed off.
+
+Release 1.1 (cb0b8e1)
+=====================
+
+After the lane's area recovery (``runs/lane_area_recovery.rst``), the same
+command ran once in a fresh clone of cb0b8e1. It took 5,404 s (90 minutes):
+the rebuild 8, the lane's run beside the early checks 36, the top's
+run 45 and the last checks 2. Memory peaked at 37.6 GB, sampled every 30 s,
+while the lane's run and the idle-power simulations ran together. The
+rebuilt final DEFs are those of the working checkout (SHA-256
+``6ac0ff61...`` for the lane, ``e57537d6...`` for the top)::
+
+   prach_lane: SIGNOFF PASS prach_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   merlin_prach: SIGNOFF PASS merlin_prach: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   ok   lane utilization 62.94% (target 63%)
+   make signoff: PASS
+
+Every own check passed with ``signoff/pending`` gone, so nothing is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup func SS / TT / FF (ps)
+     - +4.3 / +182.2 / +220.2
+     - +16.2 / +102.8 / +141.4
+   * - hold func SS / TT / FF (ps)
+     - +24.1 / +15.1 / +8.6
+     - +33.4 / +21.4 / +13.4
+   * - setup scan_shift SS / TT / FF (ns)
+     - +7.189 / +7.282 / +7.336
+     - +6.659 / +6.894 / +7.022
+   * - TNS
+     - 0
+     - 0
+   * - port skew func SS / TT / FF (ps, at most 34.5)
+     - 11.8 / 9.7 / 9.3
+     - 9.5 / 8.5 / 8.8
+   * - clock slew TT (ps, at most 60)
+     - 38.1
+     - 40.3
+   * - DRC, router violations, overflow
+     - pass, 0, 0
+     - pass (0 judged markers in 422 of 2,106 windows), 0, 0
+   * - IR drop VDD / VSS
+     - 0.975% / 0.916%
+     - 1.518% / 1.298% (sums 2.493% / 2.215%)
+   * - power
+     - 173.4 mW
+     - 793.3 mW
+   * - standard-cell area (sign-off, without taps)
+     - 16,079 um2
+     - 4,713 um2
+   * - coverage lines / branches
+     - 92.8% / 91.3%
+     - 94.5% / 93.7%
+   * - mutants all / control
+     - 26 of 30 / 20 of 20
+     - 27 of 30 / 19 of 20
+   * - faults
+     - 1 of 1
+     - 4 of 4
+
+Hold at FF is 3.6 ps lower in the lane than before, since hold repair no
+longer pads the ends that meet its 10 ps margin. Flat timing: func SS setup
++4.2 ps and hold +24.2 ps, FF setup +142.6 ps and hold +8.6 ps; scan_shift
+SS setup +6,642 ps, FF hold +8.6 ps. SLVT share 23.84% in each lane, 19.00%
+in the top and 23.51% of the design's cells. Idle power 5.15 mW against
+388.33 mW (1.33%). Every scan chain shifts (6,587 to 6,592 flops, fabric
+798), the four-state check and the latency comparison (450 cycles in 12
+cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
+read path, on the typical-only SRAM views and so an estimate, is at
++57.2 ps (``data_even[15]``).

@@ -46,3 +46,9 @@ closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.20,eco,-11.8,-0.191,
 closure_pass,prach_lane,lane RTL (46020f1 netlist) growth 1.18,sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16359
 make_signoff,prach_lane,clean checkout of 83760ef (layout as 46020f1),sign-off SS/FF extracted,6.2,0.0,12.2,0,0,16359
 make_signoff,merlin_prach,clean checkout of 83760ef (layout as e290600),sign-off SS/FF extracted,7.6,0.0,12.1,0,0,5202
+lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) hold repair keeps the margin alone,eco,-1.9,-0.011,6.6,0,0,16164
+lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and spare slack given for area,eco,-8.9,-0.237,8.5,0,0,15832
+lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) hold margin alone and clock tree kept LVT,eco,3.0,0.0,10.1,0,0,16161
+lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and tree-stage repair of failing paths alone,eco,-18.2,-2.978,10.1,0,0,15661
+lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and speed priced at 10% of area,eco,3.0,0.0,10.1,0,0,16159
+lane_area_recovery,merlin_prach,top RTL (e290600) with the recovered lane,eco,10.9,0.0,13.8,0,0,4952
