@@ -215,23 +215,23 @@ testbench's sustained workload.
      - Share of the 3% limit
      - Run
    * - ``prach_lane``, each
-     - 174.5 mW
+     - 173.4 mW
      - 0.25 A
      - 0.975% (6.8 mV)
      - 0.916% (6.4 mV)
      - 1.0%
-     - lane of 46020f1
+     - release 1.1
    * - ``merlin_prach`` with its lanes
-     - 798 mW
-     - 1.14 A
-     - 1.519% (10.6 mV)
-     - 1.297% (9.1 mV)
+     - 793 mW
+     - 1.13 A
+     - 1.518% (10.6 mV)
+     - 1.298% (9.1 mV)
      - 2.0%
-     - top of e290600 with that lane
+     - release 1.1
    * - both levels
      -
      -
-     - 2.50%
+     - 2.49%
      - 2.22%
      - 3.0%
      -
@@ -243,7 +243,7 @@ and 3 mW per register file. The top's analysis adds 2 mW to the Liberty
 power of each accumulator macro, which draws 5.7 mW in all. The lane's
 analysis adds nothing and takes the Liberty power alone, 3.7 mW per
 ``fakeram7_256x32`` and 7.3 mW per register file (88.1 mW a lane against
-the plan's 44 mW). The top's analysis takes each lane at the 174.5 mW of its
+the plan's 44 mW). The top's analysis takes each lane at the 173.4 mW of its
 own run.
 
 The top's grid runs from the cell rails to M9. Each lane is joined at its M6
@@ -376,6 +376,10 @@ setup by 17 ps at sign-off, so the macros keep straps of 0.12 um every
      - 1.297% (9.1 mV)
      - ``u_accumulator.u_bank_1_0`` for VDD, ``u_accumulator.u_bank_7_1``
        for VSS
+   * - the same grid, release 1.1
+     - 1.518% (10.6 mV)
+     - 1.298% (9.1 mV)
+     - the same two macros
 
 Scan
 ====
@@ -387,7 +391,7 @@ Core chain k enters at ``scan_in[k]``, runs through chain k of ``u_lane0`` to
 clocks at 100 MHz or less. Only ``func`` and ``scan_shift`` are constrained,
 so capture with ``test_mode`` high is not timed.
 
-.. list-table:: Chains (lane of 46020f1, top of e290600)
+.. list-table:: Chains (releases 1.0 and 1.1)
    :header-rows: 1
 
    * - Chains
@@ -510,9 +514,7 @@ it is an estimate:
   the accumulator's read path (``data_odd[17]``, +29.6 ps at SS)
 * every power figure above, and the static drops that rest on them
 
-The figures above come from the whole sign-off runs of the lane (layout of
-46020f1, SIGNOFF PASS) and of the top (layout of e290600, every check passing
-but ``levels``, which read the lane's report from before the last RTL
-change), both started on cc38d90. The design is not signed off, because the
-lane's routed utilization is 63.49% against 63%. The hand-off views in
-``build/handoff`` are written from these layouts by ``make handoff``.
+The figures above come from the whole sign-off runs of both levels in
+``make signoff`` of cb0b8e1 (release 1.1), which gave SIGNOFF PASS at each
+level with every own check passing. The hand-off views in ``build/handoff``
+are written from these layouts by ``make handoff``.

@@ -192,3 +192,15 @@ in the top and 23.51% of the design's cells. Idle power 5.15 mW against
 cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
 read path, on the typical-only SRAM views and so an estimate, is at
 +57.2 ps (``data_even[15]``).
+
+The release runs (``signoff run --release -j 8``) followed in the working
+checkout at 18992f2, which adds this run's records to cb0b8e1, the lane's
+first and then the top's, on layouts byte for byte those above. During them
+the working tree also held the README, the integration notes and the two
+layout pictures of the next commit, which no check reads::
+
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The lane's release run took 1,662 s and the top's 2,763 s, and both passed
+the lock and record checks.
