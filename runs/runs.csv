@@ -52,3 +52,5 @@ lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) hold margin alone and c
 lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and tree-stage repair of failing paths alone,eco,-18.2,-2.978,10.1,0,0,15661
 lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and speed priced at 10% of area,eco,3.0,0.0,10.1,0,0,16159
 lane_area_recovery,merlin_prach,top RTL (e290600) with the recovered lane,eco,10.9,0.0,13.8,0,0,4952
+make_signoff,prach_lane,clean checkout of cb0b8e1 (release 1.1),sign-off SS/FF extracted,4.3,0.0,8.6,0,0,16161
+make_signoff,merlin_prach,clean checkout of cb0b8e1 (release 1.1),sign-off SS/FF extracted,16.2,0.0,13.4,0,0,4952
