@@ -12,11 +12,16 @@ proc hook_clock_tree_built {} {
   repair_clock_tree -max_skew 80 -max_slew 60
 }
 
-# By default repair stops where 1% of the period costs more than about 3% of
-# area. The lane has room to spare, so speed is priced higher, and the ends
-# behind the worst one are closed too.
+# At normal effort the lane of the spine-derived outline missed by 9 to 27 ps
+# after the clock tree, its engines' multiplier paths short of time, even with
+# speed priced at 20% of area for 1% of period. High effort places again on
+# new logic and repairs setup further: it met timing with +21 ps after the
+# tree, and at the default price (1% of period for about 3% of area) still
+# met it at the ECO with 15,360 um2 of cells, against 16,926 um2 at a price
+# of 20. The ends behind the worst one are closed too.
 proc hook_design_loaded {} {
-  set_opt_config -area_per_period 20 -close_reachable 1
+  set_opt_config -area_per_period 3 -close_reachable 1
+  set_effort high
 }
 
 # Hold repair pads ends that already meet the margin, for coupling to come
