@@ -9,7 +9,9 @@ show with a failing case. A second review of the corrected plan added the
 cases S1 to S5. The plan and the specification were corrected for every row
 marked fixed. The core reset's third register stage, added after the RTL
 freeze, was reviewed the same way from the requirements, the plan and the
-change alone (rows C1 to C4).
+change alone (rows C1 to C4). The outline of release 1.2, which derives the
+die from the spine row, was reviewed the same way from the requirements and
+the plan alone (rows D1 to D8).
 
 Bench runs are named by their plusargs (``test=NAME``); cases are the
 generated test cases of the same name.
@@ -225,3 +227,80 @@ generated test cases of the same name.
        shift; the bypass still keeps ``core_rst_n`` out of the functional
        reset cone.
      - sign-off ``crossings`` and the scan shift simulation
+   * - D1
+     - East-end logic. In release 1.1 the report stream, the peak search and
+       the last accumulator pair use the east side column, which the new
+       outline gives to the lanes. At 1.45:1 the rows under the accumulator
+       row are 11.1 um tall (1,981 um2) for east units of 1,227 um2
+       synthesized, about 1,450 to 2,010 um2 routed (73% to 102% full). At
+       1.40:1 they are 23.8 um tall (4,249 um2, 34% to 47%).
+     - medium
+     - The die stays at 1.40:1. The east units stand under the accumulator
+       row, with any overflow in the east part of the hub, and the report
+       pins on the east edge below the row; the path from ``report_ready``
+       into the final-beat flags keeps its M6 and M7 rule.
+     - top placement and global-route congestion of the east end; the top's
+       sign-off timing of the report ports
+   * - D2
+     - Bump map. The eight VDD pad rows need a die at least 366 um tall. At
+       355.9 um (1.45:1) the outer rows fall off, 60 VDD pads remain of 80,
+       each carries 18.8 mA instead of 14.1, and the top's VDD drop rises
+       from 1.518% to about 2.02% of its 2.0% share.
+     - medium
+     - The 1.40:1 outline (368.28 um). The pad list is regenerated from the
+       new die's DEF, and the integration notes give the counts.
+     - the top's sign-off IR and ``make check-ir-rails``; the pad counts in
+       the integration notes
+   * - D3
+     - Pin-track shift. The top moves each lane by up to one M5 track to
+       put its pins on the top's tracks. With lanes filling the core
+       exactly and a 12 um channel, a west lane leaves the core or the
+       channel passes 12 um.
+     - low
+     - The channel is drawn under 12 um (11.93 um), and the top moves every
+       lane towards the centre, never outwards.
+     - ``make check-floorplan`` in CI (channel width, lanes inside the core
+       and spanning it), seen failing on ``tests/cases/top_outline_faults.tcl``
+   * - D4
+     - Pad columns. Eleven columns of 16 um pads on a 50 um pitch, centred
+       on the die, need 516.00 um, so a 515.77 um die would lose a column
+       per rail (88 to 80 VDD pads).
+     - none
+     - None. The bump map's columns stand 25 um either side of the die
+       centre and every 50 um from there, so both the 538.70 um die of
+       release 1.1 and the 515.75 um die hold ten columns per rail (80 VDD
+       and 70 VSS pads), the outer ones 32.9 um from the edges.
+     - the pad counts that ``scripts/bump_sources.py`` prints for the top's
+       DEF; the top's sign-off IR
+   * - D5
+     - The RTL freeze section still named the 538.70 x 384.75 um die as the
+       layout of the frozen RTL, against the new outline.
+     - low
+     - The section names the new die and keeps the old one as release 1.1's.
+       The specification's outline limits (212,000 um2, 1.35 to 1.45:1)
+       hold both dies, so they need no change.
+     - the top's sign-off ``goals`` check (die area and aspect)
+   * - D6
+     - The core was 9,511.3 sites wide, so its rows ended 16 nm short of the
+       east lanes, whose origin lay off the site grid.
+     - low
+     - The core is rounded down to whole sites (513.59 um), and the channel
+       is drawn 11.93 um wide.
+     - ``make check-floorplan`` in CI (lanes inside the core)
+   * - D7
+     - The text gave 12.02 um as the channel of lanes sized to a 12 um
+       channel; the site grid gives 12.06 um or lanes past the core.
+     - low
+     - Text corrected: such lanes pass 12 um, or leave the core, by up to a
+       track.
+     - none needed (text)
+   * - D8
+     - The lane height rests on the 37,500 um2 lane area, which the plan
+       did not state, and leaves 259 um2 (1.6% of the routed cells) between
+       the estimate and 63%. The routed-to-scanned ratio of 1.18 was
+       measured on the first outline's shape; 1.199 reaches 63%.
+     - low
+     - The plan states the specification's lane and die limits next to the
+       derivation. The routed lane's utilization is measured, not
+       estimated, at sign-off, and the release record gives its ratio.
+     - ``make check-lane-floorplan`` on the routed lane (``make signoff``)

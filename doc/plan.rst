@@ -637,83 +637,104 @@ Floorplan
 The four lanes stand 2x2 around a horizontal spine, placed NW R0, NE MY, SW
 MX and SE R180, so that each lane's interface corner (the east end of its
 spine-facing edge in its own frame) lies at the die centre. The channel
-between the west and the east pair is 12 um wide and holds routing only.
-The lane's outline is derived from its synthesized netlist at the 63%
-utilization that the specification sets, where utilization is standard
-cells with taps plus macros over the lane's core. The core's width is that of
-the memory row, and its height follows from the area:
+between the west and the east pair holds routing only. Utilization is
+standard cells with taps plus macros over the lane's core, on the routed
+lane. The outline is derived from the spine's data flow, in the order below
+(``flow/common/outline.tcl`` computes it from the macro views and the
+specification's lane area, and both levels' floorplans use it):
 
-.. list-table:: Lane outline (commit 7a2ac9b netlist)
+.. list-table:: Outline
    :header-rows: 1
+   :widths: 18 22 60
 
    * - Item
      - Figure
      - Derivation
-   * - standard cells
-     - 12,806 um2
-     - synthesis, before scan
-   * - scan swap
-     - 877 um2
-     - area of the scan twins over the plain flip-flops
-   * - cells after routing
-     - 16,146 um2
-     - 1.18 times the scanned cells, for the tree, repair, hold buffers and taps
-   * - macros
-     - 6,648 um2
-     - 16 ``fakeram7_256x32`` and 4 register files
-   * - core area
-     - 36,238 um2
-     - (16,146 + 6,648) / 0.63 = 36,181 um2, raised to whole rows
-   * - core
-     - 222.21 x 163.08 um
-     - width of the memory row (ten pairs and eleven 5 um channels)
-   * - lane
-     - 224.37 x 165.24 um (37,075 um2)
-     - core and a 1.08 um margin
-
-The die follows from the lane:
-
-.. list-table:: Die outline
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Derivation
-   * - lane rows
-     - 460.74 um
-     - two lanes and the 12 um channel
-   * - core height
-     - 382.59 um
-     - two lanes and a 52 um spine, on the 0.27 um row pitch
-   * - side columns
-     - 37.90 um each
-     - rows beside the lanes that widen the die to 1.40:1
+   * - spine row
+     - 256.76 um east of the centre
+     - half the 156 um hub, then eight accumulator pairs of 16.72 um (two
+       ``fakeram7_256x32`` of 8.36 um), each behind a 5 um pin channel, and
+       one channel after the last pair
+   * - die width
+     - 515.75 um
+     - two lanes and the 11.95 um channel, down to whole sites (513.59 um of
+       core, which holds the spine row), and a 1.08 um margin
+   * - lane width
+     - 250.83 um (4,645 sites)
+     - the spine row less half the channel, rounded up to the site
+   * - lane height
+     - 149.31 um (545 rows of core)
+     - the most rows whose lane stays within the specification's lane area
+       of 37,500 um2 (37,451 um2)
+   * - die height
+     - 368.28 um
+     - the width over 1.40 less the margins (366.24 um), to the nearest row
+       (1,356 rows, 366.12 um), and the margins
+   * - spine height
+     - 67.50 um
+     - the core's height less two lanes
    * - die
-     - 538.70 x 384.75 um (207,265 um2)
-     - core and a 1.08 um margin
+     - 515.75 x 368.28 um (189,942 um2), 1.4004:1
+     - 8.4% under the 207,265 um2 of release 1.1
 
-The specification's outline limits, set at RTL freeze, are at most
-212,000 um2 for the die with a width over height of 1.35 to 1.45, and at most
-37,500 um2 for a lane, which leaves room for a lane core of up to seven more
-rows (222.21 x 164.97 um). The outline above is kept, because the routed
-lane holds 16,161 um2 of standard cells, 1.181 times the scanned cells, and
-so 62.94% of its core. The growth counts 1,473 hold buffers, which
-repair adds only at ends under the hold margin, and a clock tree of 514 LVT
-buffers.
+The channel is drawn 11.93 um wide. The top moves each lane by less than one
+M5 track (48 nm) towards the centre to put the lane's pins on its own
+tracks, so the channel ends between 11.84 and 11.93 um, within the 12 um that
+the specification allows, and no lane leaves the core. Lanes sized to fill
+the core with a 12 um channel would have passed 12 um, or left the core, by
+up to a track. With the lanes in the core's corners no rows stand beside
+them.
+
+The lane's core is 248.67 x 147.15 um (36,592 um2). Synthesis gives 12,806
+um2 of standard cells, 877 um2 of scan swap and 6,648 um2 of macros (16
+``fakeram7_256x32`` and 4 register files). The routed lane holds 1.18 times
+its scanned cells, taps and ties included, so it is estimated at 22,795 um2,
+62.3% of the core, and its routed cells can grow to 16,405 um2 before 63%,
+259 um2 more than the estimate. The specification limits the lane to 37,500
+um2 and the die to 212,000 um2 at 1.35 to 1.45:1 (set at RTL freeze), so the
+lane can grow no taller. The floorplan stops with an error if the estimate
+passes 63%.
+
+The die stays at 1.40:1 and not nearer 1.45:1. At 1.45:1 the rows under the
+accumulator row would be 11 um tall for the east units, and the eight VDD
+rows of the bump map need a die at least 366 um tall (integration notes,
+section Power).
+
+Release 1.1 derived the die the other way round, from the lane: a lane of
+224.37 x 165.24 um set the height (384.75 um) and 1.40:1 the width (538.70
+um), which left columns of rows 37.9 um wide beside the lanes, about 25,000
+um2 of which only the spine's east end held logic.
 
 The spine holds the top's logic. The lanes' pins leave the spine edges within
 76 um of the centre, and the hub there (156 um wide) holds the lane fan-out
 registers, the combiner, the scheduler, the clock roots and the fabric
 domain under the north pins. The input pipeline runs from the west edge to
-the hub. East of the hub the sixteen accumulator macros stand as eight pairs
-in one row on the spine's north side, one halo (1 um) below the north lanes,
-flipped (MX and R180) so that their clock pins face the rows below. The
-pairs are back to back in the order of their index, so the pairs of one root
-group are neighbours, and their pins face 5 um channels that hold routing
-only; each pair's address adder stands in the rows below it. The noise
-weight, the peak search and the report stream fill the rest of the east half
-and the east column up to the report pins. A die of 1.25:1 without side
-columns does not hold this row beside the hub.
+the hub, 180 um. East of the hub the sixteen accumulator macros stand as
+eight pairs in one row on the spine's north side, one halo (1 um) below the
+north lanes, flipped (MX and R180) so that their clock pins face the rows
+below. The pairs are back to back in the order of their index, so the pairs
+of one root group are neighbours, and their pins face 5 um channels that
+hold routing only. The last pair ends at the core's east edge less one
+channel. Each pair's address adder stands in the rows below it. Those rows,
+24.5 um tall under the accumulator row, also hold the east units (noise
+weight, peak search, report stream and the accumulator's control), with any
+overflow in the east part of the hub. The report pins lie on the east edge
+below the accumulator row, beside the report stream.
+
+Inside a lane the sixteen SRAMs and four register files stand as ten
+back-to-back pairs in one 42 um row along the outer edge (north in the
+lane's own frame), with 5 um pin channels. From the interface corner's end
+come the occasion buffer, the profile store and the engines' transform
+delays, as in the first outline. The lane's core is 26.0 um wider than the
+row, and those 26.0 um stand as rows at the interface corner's end, beside
+the occasion buffer, so that the row's west end with the register files
+keeps the geometry that routed clean in the first outline. Pin channels
+widened to 7.3 um, or the rows put at the west end beside the register
+files, gave 10 to 20 ps more setup miss after the clock tree and left router
+faults at the pin edges (``runs/die_area_recovery.rst``). Each pair sits
+where an M5 track lies 22 nm in from its east macro's pin edge: a register
+file's pins are 24 nm squares at the edge, and a track through their middle
+put the via's M4 enclosure on the macro's obstruction.
 
 The reset synchronizer is placed freely. Its copies for ``prach_ready`` and
 ``report_valid`` are ordinary registers that the placer pulls towards their
@@ -731,7 +752,7 @@ nets are routed on M6 and M7.
      - west, along the spine
      - M4 and M6
    * - reports
-     - east, along the spine
+     - east, along the spine below the accumulator row
      - M4 and M6
    * - AHB-Lite, clocks, core reset and test
      - north, within 30 um of the centre
@@ -771,7 +792,7 @@ ports and the logic, because the top's whole sign-off run read 57.3 ps of
 port skew at the synchronizer's second stage (clock 295 ps against a port
 register mean of 353 ps at SS), which drove ports at both edges and needed
 an early clock. The derived
-outline above (die
-538.70 x 384.75 um, 207,265 um2) is the one that the layout of this RTL
-holds.
+outline above (die 515.75 x 368.28 um, 189,942 um2) is the one that the
+layout of this RTL holds from release 1.2 on. Release 1.1 held a die of
+538.70 x 384.75 um (207,265 um2), within the same limits.
 

@@ -48,12 +48,22 @@ check-floorplan:
 	$(call check_floorplan,prach_lane,build/pnr/prach_lane/place.def)
 	$(call check_floorplan,merlin_prach,build/pnr/merlin_prach/place.def)
 
-# The case breaks a placed lane on purpose; the check must reject it.
+# The cases break a placed lane and the placed top's outline on purpose; the
+# check must reject both, the top for each of its outline faults.
 check-floorplan-case:
 	$(call pnr_env,prach_lane) $(PNR_RUN) tests/cases/floorplan_faults.tcl
 	@if $(call check_floorplan,prach_lane,build/pnr/prach_lane/faults.def); then \
 	  echo "check_floorplan.tcl passed a lane with floorplan faults"; exit 1; \
 	else echo "check_floorplan.tcl rejected the faulty lane as it must"; fi
+	$(call pnr_env,merlin_prach) $(PNR_RUN) tests/cases/top_outline_faults.tcl
+	@if $(call check_floorplan,merlin_prach,build/pnr/merlin_prach/outline_faults.def) \
+	  > build/pnr/merlin_prach/outline_faults.log; then \
+	  echo "check_floorplan.tcl passed the top in the outline of release 1.1"; exit 1; fi
+	@grep "^FAIL" build/pnr/merlin_prach/outline_faults.log
+	@for finding in "die area" "north lanes leave" "south lanes leave" "north channel is" "u_lane2 .* reaches out"; do \
+	  grep -q "^FAIL .*$$finding" build/pnr/merlin_prach/outline_faults.log \
+	    || { echo "check_floorplan.tcl missed the fault: $$finding"; exit 1; }; done
+	@echo "check_floorplan.tcl rejected the top's outline faults as it must"
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and merges the

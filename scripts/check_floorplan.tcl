@@ -13,7 +13,7 @@ if {[catch {
   foreach file $::env(LEF_FILES) { read_lef $file }
   read_def $::env(DEF_FILE)
   source flow/common/scan.tcl
-  set settings [read [open flow/$level/setup.tcl]]
+  set settings [read [open flow/$level/setup.tcl]][read [open flow/common/outline.tcl]]
   set limits [read [open signoff/$level.limits.toml]]
 } message]} {
   puts "check_floorplan: cannot read the design: $message"
@@ -125,9 +125,14 @@ if {$level eq "prach_lane"} {
 } else {
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
   set half [expr {round([setting north_pin_span] * $dbu / 2)}]
+  # report pins below the accumulator row
+  set row_bottom [$die yMax]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "prach_lane"} { set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}] }
+  }
   check_pins [list \
     prach_* {west} {M4 M6} [list 0 [$die yMax]] \
-    report_* {east} {M4 M6} [list 0 [$die yMax]] \
+    report_* {east} {M4 M6} [list 0 $row_bottom] \
     * {north} {M5 M7} [list [expr {$centre - $half}] [expr {$centre + $half}]]]
 }
 
@@ -195,6 +200,43 @@ if {$level eq "prach_lane"} {
     }
   }
   if {$lanes != 4} { fail "$lanes lanes placed, 4 expected" }
+
+  # outline of release 1.2: the spine row sets the width, the lanes and the
+  # channel span the core, and the specification's plain channel is at most
+  # 12 um once the lanes sit on the top's tracks
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {$die_area > 192000.0} { fail [format "die area %.0f um2 is over 192,000 um2" $die_area] } else { pass [format "die area %.0f um2" $die_area] }
+  if {$aspect < 1.39 || $aspect > 1.41} { fail [format "aspect %.4f:1 is outside 1.39 to 1.41" $aspect] } else { pass [format "aspect %.4f:1" $aspect] }
+  set row_lanes [dict create]
+  set outside 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "prach_lane"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      incr outside
+      fail [format "lane %s (%.3f %.3f %.3f %.3f um) reaches out of the core" [$inst getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+    dict lappend row_lanes [expr {[$box yMin] >= $centre_y ? "north" : "south"}] $box
+  }
+  if {!$outside} { pass "lanes inside the core" }
+  # A gap narrower than a site holds no row.
+  set site [expr {round([setting site_width] * $dbu)}]
+  foreach row {north south} {
+    if {![dict exists $row_lanes $row] || [llength [dict get $row_lanes $row]] != 2} { fail "the $row row does not hold two lanes"; continue }
+    lassign [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} [dict get $row_lanes $row]] west east
+    set west_gap [expr {[$west xMin] - [$core xMin]}]
+    set east_gap [expr {[$core xMax] - [$east xMax]}]
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    if {$west_gap >= $site || $east_gap >= $site} {
+      fail [format "%s lanes leave %.3f and %.3f um of core beside them" $row [microns $west_gap] [microns $east_gap]]
+    } else {
+      pass [format "%s lanes and channel span the core (%.3f and %.3f um left)" $row [microns $west_gap] [microns $east_gap]]
+    }
+    if {$gap > 12.0 * $dbu || $gap < 0} { fail [format "%s channel is %.3f um, at most 12 um" $row [microns $gap]] } else { pass [format "%s channel %.3f um" $row [microns $gap]] }
+  }
+
   # the plain channel between the lane pairs, beside the lanes (the spine crosses it)
   set channel [expr {round([setting lane_channel] * $dbu)}]
   set left [expr {$centre_x - $channel / 2}]

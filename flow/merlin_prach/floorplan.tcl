@@ -17,61 +17,65 @@ set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 
 # outline
-# Two lanes side by side with the plain channel between them, and two rows of
-# lanes around the spine. The lanes set the height; columns of rows beside
-# them widen the die to the outline's aspect ratio.
-set core_height [expr {ceil((2 * $lane_height + $spine_height) / 0.27) * 0.27}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-set core_width [expr {ceil(($aspect_ratio * $die_height - 2 * $die_margin) / 0.108) * 0.108}]
-set side_column [expr {($core_width - 2 * $lane_width - $lane_channel) / 2}]
-if {$side_column < 0} { error "floorplan: the lanes are wider than a die of $aspect_ratio:1" }
-set die_width [expr {$core_width + 2 * $die_margin}]
-puts [format "floorplan: lane %.2f x %.2f um, side columns %.2f um; die %.2f x %.2f um (%.3f:1)" \
-  $lane_width $lane_height $side_column $die_width $die_height [expr {$die_width / $die_height}]]
+# The spine row sets the die's width (outline.tcl), and the lane's views must
+# be of the outline derived from it.
+set accumulator_width [microns [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
+lassign [lane_outline $accumulator_width] expected_width expected_height
+if {abs($lane_width - $expected_width) > 0.001 || abs($lane_height - $expected_height) > 0.001} {
+  error [format "floorplan: the lane's views are %.3f x %.3f um, the outline wants %.3f x %.3f um" \
+    $lane_width $lane_height $expected_width $expected_height]
+}
+lassign [die_outline $lane_width $lane_height] die_width die_height core_width core_height spine_height
+puts [format "floorplan: lane %.3f x %.3f um, channel %.3f um, spine %.2f um; die %.3f x %.3f um (%.0f um2, %.4f:1)" \
+  $lane_width $lane_height [expr {$core_width - 2 * $lane_width}] $spine_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {$die_width / $die_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# Lanes stand beside the channel at the centre, mirrored so that every lane's
-# interface corner (south-east in its own frame) lies at the die centre.
+# Lanes stand in the core's corners, mirrored so that every lane's interface
+# corner (south-east in its own frame) lies at the die centre.
 set centre_x [expr {$die_width / 2.0}]
-set west_x [expr {$centre_x - $lane_channel / 2.0 - $lane_width}]
-set east_x [expr {$centre_x + $lane_channel / 2.0}]
+set west_x $die_margin
+set east_x [expr {$die_margin + $core_width - $lane_width}]
 set south_y $die_margin
 set north_y [expr {$die_margin + $core_height - $lane_height}]
-set spine_bottom [expr {$south_y + $lane_height}]
-set spine_top $north_y
 
-# a lane's pins on the top's tracks: M5 in x, M4 in y
-proc track_offset {value offset pitch} {
-  set residual [expr {fmod($value - $offset, $pitch)}]
-  if {$residual > $pitch / 2} { set residual [expr {$residual - $pitch}] }
-  return $residual
-}
-proc pin_centre {inst layer} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    foreach pin [[$iterm getMTerm] getMPins] {
-      foreach box [$pin getGeometry] {
-        if {[[$box getTechLayer] getName] ne $layer} continue
-        set shape [$iterm getBBox]
-        return [list [microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] [microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
-      }
-    }
-  }
-  error "floorplan: [$inst getName] has no pin on $layer"
-}
-
+# Placement puts a lane's pins on the top's tracks (M5 in x, M4 in y) by the
+# nearest move, which can take the lane out of the core by part of a track.
+# Such a lane goes one track (48 nm) back in, so that it ends inside the core
+# and the channel stays under its drawn width.
+set core_box [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 foreach inst $lanes place {{west north R0} {east north MY} {west south MX} {east south R180}} {
   lassign $place column row orient
   set x [expr {$column eq "west" ? $west_x : $east_x}]
   set y [expr {$row eq "north" ? $north_y : $south_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  set x [expr {$x - [track_offset [lindex [pin_centre $inst M5] 0] 0.012 0.048]}]
-  set y [expr {$y - [track_offset [lindex [pin_centre $inst M4] 1] 0.012 0.048]}]
-  $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] left bottom right top
+  lassign $core_box core_left core_bottom core_right core_top
+  set dx [expr {$left < $core_left - 1e-6 ? 0.048 : $right > $core_right + 1e-6 ? -0.048 : 0}]
+  set dy [expr {$bottom < $core_bottom - 1e-6 ? 0.048 : $top > $core_top + 1e-6 ? -0.048 : 0}]
+  if {$dx != 0 || $dy != 0} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [expr {$left + $dx}] [expr {$bottom + $dy}]] -orientation $orient
+  }
+}
+set spine_bottom [tcl::mathfunc::max {*}[lmap inst $lanes { expr {[[$inst getBBox] yMin] < [[$block getDieArea] yMax] / 2 ? [microns [[$inst getBBox] yMax]] : [continue]} }]]
+set spine_top [tcl::mathfunc::min {*}[lmap inst $lanes { expr {[[$inst getBBox] yMin] > [[$block getDieArea] yMax] / 2 ? [microns [[$inst getBBox] yMin]] : [continue]} }]]
+
+# A lane that moves towards the spine covers the edge of the spine's outer
+# row, whose rail and its vias to the grid then lie under the lane's
+# obstruction (the router left 16 to 30 faults at the north lanes' pins). No
+# row stands beside a lane at all, so the spine's rows start clear of the
+# lanes and the channel between them has none either.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst $lanes {
+    set lane [$inst getBBox]
+    if {[$box yMin] < [$lane yMax] && [$box yMax] > [$lane yMin]} { odb::dbRow_destroy $row; break }
+  }
 }
 
 # accumulators
@@ -90,6 +94,7 @@ proc accumulator_pairs {} {
   lmap pair [lsort -integer [dict keys $banks]] { list [dict get $banks $pair 0] [dict get $banks $pair 1] }
 }
 set pairs [accumulator_pairs]
+if {[llength $pairs] != $accumulator_pairs} { error "floorplan: [llength $pairs] accumulator pairs, the outline counts $accumulator_pairs" }
 set x [expr {$centre_x + $hub_width / 2.0 + $accumulator_channel}]
 # Flipped, the pins lie on the M4 tracks when y is 24 nm off the 48 nm grid.
 # The halo keeps the macros' M4 blockage clear of the lanes'.
@@ -102,7 +107,7 @@ foreach pair $pairs {
   }
   set x [expr {$x + $accumulator_channel}]
 }
-if {$x > $die_margin + $core_width} { error "floorplan: the accumulator pairs do not fit the spine" }
+if {$x > $die_margin + $core_width + 0.001} { error "floorplan: the accumulator pairs do not fit the spine" }
 
 # A row in a 5 um channel would get no tap cell, so the channels beside the
 # memories have no rows.
@@ -110,30 +115,24 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $accumulator_channel -halo_width_y $macro_halo
 
 # keep-outs
-# The channel between the lane pairs is routing only. Its short rows keep no
-# tap or end cap either.
+# The channel between the lane pairs is routing only.
 set channel_left [expr {round(($centre_x - $lane_channel / 2.0) * $dbu)}]
 set channel_right [expr {round(($centre_x + $lane_channel / 2.0) * $dbu)}]
 foreach {bottom top} [list $die_margin $spine_bottom $spine_top [expr {$die_margin + $core_height}]] {
-  set bottom [expr {round($bottom * $dbu)}]
-  set top [expr {round($top * $dbu)}]
-  odb::dbBlockage_create $block $channel_left $bottom $channel_right $top
-  foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  odb::dbBlockage_create $block $channel_left [expr {round($bottom * $dbu)}] $channel_right [expr {round($top * $dbu)}]
 }
 
 # pins by edge
 set spine_span [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
 set north_span [format "%.3f-%.3f" [expr {$centre_x - $north_pin_span / 2}] [expr {$centre_x + $north_pin_span / 2}]]
 set_io_pin_constraint -region left:$spine_span -pin_names [get_ports prach_*]
-set_io_pin_constraint -region right:$spine_span -pin_names [get_ports report_*]
+# Report pins keep below the accumulator row, beside the east units.
+set report_span [format "%.3f-%.3f" [expr {$spine_bottom + 1}] [expr {$y - 1}]]
+set_io_pin_constraint -region right:$report_span -pin_names [get_ports report_*]
 set_io_pin_constraint -region top:$north_span -pin_names [get_ports {h* irq core_clk core_rst_n scan_* test_mode}]
-place_pins -hor_layers $prach_layers -ver_layers $north_layers -min_distance 1 -min_distance_in_tracks
+# Neighbouring north pins one track apart broke the end-of-line rule at the
+# die edge (hrdata), so they stand two tracks apart.
+place_pins -hor_layers $prach_layers -ver_layers $north_layers -min_distance 2 -min_distance_in_tracks
 
 # scan flops
 swap_scan_flops scan_en

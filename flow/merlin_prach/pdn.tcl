@@ -61,7 +61,10 @@ set column_pitch 10.8
 set column_pairs [expr {int(($lane_centre - 1.5 * $column_pitch) / $column_pitch) + 1}]
 set column_west [expr {$lane_centre - 1.5 * $column_pitch - ($column_pairs - 1) * $column_pitch - 0.32}]
 set column_east [expr {$lane_centre + 1.5 * $column_pitch - 0.32}]
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells prach_lane -halo {0 0 0 0}
+# The spine's M5 straps end half a micron short of the lanes' spine edges.
+# Run up to the edges, their ends stood among the top's wires into the lanes'
+# pins, and the router left 19 to 33 spacing faults there.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells prach_lane -halo {0 0.5 0 0.5}
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.072 -pitch $band_pitch -offset $band_start \
   -number_of_straps $band_pairs -starts_with GROUND
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.096 -pitch $column_pitch -offset $column_west \

@@ -5,6 +5,7 @@ array set block_libraries [list slow $lane_dir/prach_lane_ss.lib typical $lane_d
   fast $lane_dir/prach_lane_ff.lib]
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/outline.tcl
 
 # test inputs
 # test_mode stays held low: free, it opens the reset synchronizer's bypass to
@@ -16,12 +17,6 @@ proc hook_constraints_read {} {
 }
 
 # floorplan
-set lane_channel 12.0
-set spine_height 52.0
-set die_margin 1.08
-set aspect_ratio 1.4
-set hub_width 156.0
-set accumulator_channel 5.0
 set macro_halo 1.0
 
 # pins

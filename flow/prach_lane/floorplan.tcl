@@ -82,19 +82,22 @@ foreach pair $pairs {
     set row_height [expr {max($row_height, [$master getHeight] / double($dbu))}]
   }
 }
+set macro_row_width $row_width
 set row_width [expr {$row_width + ([llength $pairs] + 1) * $pin_channel}]
 
 # outline
-set site_width 0.054
-set row_pitch 0.27
+# The lane's width is the spine row's share of the die, and its height the
+# most rows that keep the lane within the specification's area.
+set accumulator_width [expr {[[[ord::get_db] findMaster fakeram7_256x32] getWidth] / double($dbu)}]
+lassign [lane_outline $accumulator_width] die_width die_height
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
+if {$row_width > $core_width} { error "floorplan: the memory row is [format %.2f $row_width] um, the core [format %.2f $core_width] um" }
 set routed_area [expr {($cell_area + $scan_area) * $routed_growth + $macro_area}]
-set core_area [expr {$routed_area / $target_utilization}]
-set core_width [expr {ceil($row_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_pitch) * $row_pitch}]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "floorplan: cells %.0f um2, scan swap %.0f, macros %.0f; core %.2f x %.2f um (%.0f um2) for %.0f%%" \
-  $cell_area $scan_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $target_utilization}]]
+set estimate [expr {$routed_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, scan swap %.0f, macros %.0f; core %.2f x %.2f um (%.0f um2), %.1f%% estimated when routed" \
+  $cell_area $scan_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $estimate}]]
+if {$estimate > $target_utilization} { error "floorplan: the lane would route at [format %.1f [expr {100 * $estimate}]]%" }
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -105,11 +108,27 @@ source $kit_dir/openRoad/make_tracks.tcl
 # that the pins fall on tracks. The macros are flipped upside down (MX, R180)
 # because the clock pins lie at the top corner of the pin edge, and would
 # otherwise take a 40 um wire up the channel with the macro's 25 fF at its end.
+# The core is wider than the row, and the spare width stands as rows at the
+# interface corner's end, so the row's west end with the register files
+# keeps the first outline's geometry. Each pair moves west by less than a
+# track below, which the start allows for.
+set spare [expr {$core_width - $row_width - [llength $pairs] * 0.048}]
+if {$spare < 0} { error "floorplan: the memory row does not fit the core" }
+puts [format "floorplan: memory row %.2f um of macros, %.2f um of rows at the east end" $macro_row_width $spare]
 set core_right [expr {$die_margin + $core_width}]
 set core_top [expr {$die_margin + $core_height}]
-set x [expr {$core_right - $pin_channel}]
+set x [expr {$core_right - $spare - $pin_channel}]
+
+# A register file's pins are 24 nm squares at its edge. Where an M5 track
+# crossed the middle of one (10 to 12 nm in from the edge), the via's M4
+# enclosure reached the macro's obstruction, and the router left 360 to 390
+# spacing faults at that edge. Each pair therefore moves west, by less than
+# a track, until an M5 track lies 22 nm in from its east macro's pin edge,
+# as at the register files of the first outline.
+set pin_track 0.022
 foreach pair $pairs {
   lassign $pair east west
+  set x [expr {$x - fmod($x - 0.012 - $pin_track, 0.048)}]
   foreach inst [list $east $west] orient {R180 MX} {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
@@ -122,6 +141,7 @@ foreach pair $pairs {
   }
   set x [expr {$x - $pin_channel}]
 }
+if {$x < $die_margin - 0.001} { error "floorplan: the memory row leaves the core" }
 
 # keep-outs
 # A 5 um row between two macros would get no tap cell, so the channels carry

@@ -3,6 +3,7 @@ set block_lefs {}
 array set block_libraries {slow {} typical {} fast {}}
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/outline.tcl
 
 # floorplan
 set target_utilization 0.63
@@ -12,7 +13,6 @@ set target_utilization 0.63
 set routed_growth 1.18
 set pin_channel 5.0
 set macro_halo 2.0
-set die_margin 1.08
 
 # memories by store, for the row order
 set occasion_pattern {u_buffer.*}
