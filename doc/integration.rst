@@ -10,11 +10,36 @@ clocks, and it generates no clock of its own.
 Floorplan and layers
 ====================
 
-The die is 538.70 um by 384.75 um. The four lanes sit 2x2 around a
-horizontal spine, placed NW R0, NE MY, SW MX and SE R180, so that the
-interface corner of every lane lies at the die centre. The west pair is
-12 um from the east pair, and that channel carries routing only. The design
-plan (section Floorplan) derives the outline.
+The die is 515.75 um by 368.28 um. The four lanes sit 2x2 around a
+horizontal spine 67.5 um tall, placed NW R0, NE MY, SW MX and SE R180, so
+that the interface corner of every lane lies at the die centre. The lanes
+fill the core's corners, and the west pair stands 11.87 um from the east
+pair; that channel carries routing only. The design plan (section
+Floorplan) derives the outline.
+
+.. list-table:: Lane placements (lower-left corner of each lane's box)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_lane0``
+     - R0 (NW)
+     - 1.104
+     - 217.872
+   * - ``u_lane1``
+     - MY (NE)
+     - 263.802
+     - 217.872
+   * - ``u_lane2``
+     - MX (SW)
+     - 1.104
+     - 1.098
+   * - ``u_lane3``
+     - R180 (SE)
+     - 263.802
+     - 1.098
 
 .. list-table:: Layers
    :header-rows: 1
@@ -59,17 +84,18 @@ give every pin exactly.
      - Note
    * - PRACH input (``prach_*``)
      - 520
-     - west, within the spine (y 167.3 to 217.3 um)
+     - west, within the spine (y 151.5 to 216.8 um)
      - M4 and M6
      - the front end sits next to the west edge
    * - reports (``report_*``)
      - 67
-     - east, within the spine (y 167.3 to 217.3 um)
+     - east, within the spine below the accumulator row (y 158.8 to
+       171.7 um)
      - M4 and M6
      - to the L1 control cluster across the die
    * - AHB-Lite, ``irq``, ``hresetn``
      - 95
-     - north, within 30 um of the centre (x 239.4 to 299.4 um)
+     - north, within 30 um of the centre (x 227.9 to 287.9 um)
      - M5 and M7
      -
    * - ``core_clk``, ``hclk``, ``core_rst_n``
@@ -83,7 +109,7 @@ give every pin exactly.
      - M5 and M7
      -
 
-.. list-table:: Lane pins, in the lane's own frame (224.37 um by 165.24 um)
+.. list-table:: Lane pins, in the lane's own frame (250.83 um by 149.31 um)
    :header-rows: 1
 
    * - Pins
@@ -93,7 +119,7 @@ give every pin exactly.
    * - ``core_clk``, ``rst_n``, ``clk_en``, ``in_*``, ``cmd_*``,
        ``stat_*``, ``drain_*``
      - 250
-     - south, within 70 um of the east end (x 154.4 to 203.3 um)
+     - south, within 70 um of the east end (x 180.9 to 213.6 um)
      - M5
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
@@ -306,12 +332,12 @@ corner, or the top's drop must be analysed again.
      - y (um)
      - Pads
    * - VDD
-     - 44.352 + 50i, i = 0 to 9
-     - 17.375 + 50j, j = 0 to 7
+     - 32.877 + 50i, i = 0 to 9
+     - 9.140 + 50j, j = 0 to 7
      - 80
    * - VSS
-     - 44.352 + 50i, i = 0 to 9
-     - 42.375 + 50j, j = 0 to 6
+     - 32.877 + 50i, i = 0 to 9
+     - 34.140 + 50j, j = 0 to 6
      - 70
 
 A pad lands on every M9 strap of its own rail that lies under it, which is
