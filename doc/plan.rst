@@ -677,20 +677,24 @@ specification's lane area, and both levels' floorplans use it):
      - 515.75 x 368.28 um (189,942 um2), 1.4004:1
      - 8.4% under the 207,265 um2 of release 1.1
 
-The channel is drawn 11.93 um wide. The top moves each lane by less than one
-M5 track (48 nm) towards the centre to put the lane's pins on its own
-tracks, so the channel ends between 11.84 and 11.93 um, within the 12 um that
-the specification allows, and no lane leaves the core. Lanes sized to fill
+The channel is drawn 11.93 um wide. Placement moves each lane by less than
+one track to put the lane's pins on the top's tracks (M5 in x, M4 in y), and
+a lane that this takes out of the core goes one track (48 nm) back in, so
+the channel ends between 11.84 and 11.93 um (11.87 um), within the 12 um
+that the specification allows, and no lane leaves the core. Lanes sized to fill
 the core with a 12 um channel would have passed 12 um, or left the core, by
 up to a track. With the lanes in the core's corners no rows stand beside
-them.
+them, and the spine's rows stop at the lanes. The spine's M5 straps end
+0.5 um short of the lanes' spine edges, clear of the top's wires into the
+lanes' pins.
 
 The lane's core is 248.67 x 147.15 um (36,592 um2). Synthesis gives 12,806
 um2 of standard cells, 877 um2 of scan swap and 6,648 um2 of macros (16
-``fakeram7_256x32`` and 4 register files). The routed lane holds 1.18 times
-its scanned cells, taps and ties included, so it is estimated at 22,795 um2,
-62.3% of the core, and its routed cells can grow to 16,405 um2 before 63%,
-259 um2 more than the estimate. The specification limits the lane to 37,500
+``fakeram7_256x32`` and 4 register files). At 1.18 times its scanned cells,
+the growth that release 1.1's routed lane showed, the lane is estimated at
+22,795 um2, 62.3% of the core, and its routed cells can grow to 16,405 um2
+before 63%, 259 um2 more than the estimate. Placed and repaired at high
+effort the routed lane holds 1.12 times its scanned cells (15,360 um2, 60.1%). The specification limits the lane to 37,500
 um2 and the die to 212,000 um2 at 1.35 to 1.45:1 (set at RTL freeze), so the
 lane can grow no taller. The floorplan stops with an error if the estimate
 passes 63%.
@@ -730,8 +734,8 @@ row, and those 26.0 um stand as rows at the interface corner's end, beside
 the occasion buffer, so that the row's west end with the register files
 keeps the geometry that routed clean in the first outline. Pin channels
 widened to 7.3 um, or the rows put at the west end beside the register
-files, gave 10 to 20 ps more setup miss after the clock tree and left router
-faults at the pin edges (``runs/die_area_recovery.rst``). Each pair sits
+files, gave 17 to 21 ps more setup miss after the clock tree
+(``runs/die_area_recovery.rst``). Each pair sits
 where an M5 track lies 22 nm in from its east macro's pin edge: a register
 file's pins are 24 nm squares at the edge, and a track through their middle
 put the via's M4 enclosure on the macro's obstruction.

@@ -54,3 +54,12 @@ lane_area_recovery,prach_lane,lane RTL (46020f1 netlist) and speed priced at 10%
 lane_area_recovery,merlin_prach,top RTL (e290600) with the recovered lane,eco,10.9,0.0,13.8,0,0,4952
 make_signoff,prach_lane,clean checkout of cb0b8e1 (release 1.1),sign-off SS/FF extracted,4.3,0.0,8.6,0,0,16161
 make_signoff,merlin_prach,clean checkout of cb0b8e1 (release 1.1),sign-off SS/FF extracted,16.2,0.0,13.4,0,0,4952
+die_area_recovery,prach_lane,lane RTL (7a2ac9b netlist) in the spine-derived outline with pin channels of 7.3 um,eco,-17.8,-5.884,5.9,0,0,15515
+die_area_recovery,prach_lane,as above with rows at the west end,eco,-26.7,-7.077,10.0,0,42,15639
+die_area_recovery,prach_lane,as above with rows at the interface corner's end,eco,-8.7,-1.007,10.0,0,0,16355
+die_area_recovery,prach_lane,rows at the interface corner's end; high effort and speed at 20% of area,eco,12.7,0.0,10.0,0,0,16926
+die_area_recovery,prach_lane,as above with speed at the default price (taken),eco,3.1,0.0,10.0,0,0,15360
+die_area_recovery,merlin_prach,top RTL on the new lane views; no rows beside the lanes,eco,18.0,0.0,11.6,0,29,
+die_area_recovery,merlin_prach,as above with spine M5 straps ending 0.5 um short of the lanes (taken),eco,10.9,0.0,13.0,0,0,4616
+die_area_recovery,prach_lane,layout of 848d5da (timing-only sign-off run),sign-off SS/FF extracted,4.6,0.0,5.3,0,0,15360
+die_area_recovery,merlin_prach,layout of 848d5da (timing-only sign-off run),sign-off SS/FF extracted,17.6,0.0,12.3,0,0,4616

@@ -8,8 +8,9 @@ source flow/common/outline.tcl
 # floorplan
 set target_utilization 0.63
 # Cell area from the synthesized netlist to the routed lane, the scan swap
-# counted apart. The routed lane holds 1.181 times its scanned cells, taps
-# and ties included, since hold repair keeps its margin without padding.
+# counted apart, for the floorplan's estimate. The first outline's routed
+# lane held 1.181 times its scanned cells, taps and ties included; placed and
+# repaired at high effort the lane holds 1.12, so the estimate errs high.
 set routed_growth 1.18
 set pin_channel 5.0
 set macro_halo 2.0
