@@ -55,7 +55,7 @@ Floorplan) derives the outline.
      - M4 to M6
      - M4 and M5
      - rails on M1 and M2, straps on M5 and M6
-     - the 31 M6 straps of each rail
+     - the 28 M6 straps of each rail
    * - ``merlin_prach``
      - M2 to M7
      - M4 to M7
@@ -101,7 +101,7 @@ give every pin exactly.
    * - ``core_clk``, ``hclk``, ``core_rst_n``
      - 3
      - north, as above
-     - ``core_clk`` and ``core_rst_n`` on M7, ``hclk`` on M5
+     - ``core_clk`` on M7, ``hclk`` and ``core_rst_n`` on M5
      - the clock trees' roots are in the hub below
    * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 20

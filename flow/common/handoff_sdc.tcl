@@ -6,7 +6,7 @@ foreach corner $corners { read_spef -corner $corner $::env(SPEF_FILE) }
 
 # The SPEF is read before the SDC, so that the port budgets take their
 # reference register from the routed tree. Without it the lane's mean clock
-# arrival at SS reads 157 ps instead of 229 ps.
+# arrival at SS reads 176.5 ps instead of 262.2 ps.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
