@@ -204,3 +204,85 @@ layout pictures of the next commit, which no check reads::
 
 The lane's release run took 1,662 s and the top's 2,763 s, and both passed
 the lock and record checks.
+
+Release 1.2 (a8f342c)
+=====================
+
+After the die area recovery (``runs/die_area_recovery.rst``), the command
+ran once in a fresh clone of a8f342c. It took 5,203 s (87 minutes), and
+the rebuilt final DEFs are those of the working checkout (SHA-256
+``de64d4f9...`` for the lane, ``266f2a1f...`` for the top)::
+
+   prach_lane: SIGNOFF PASS prach_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   merlin_prach: SIGNOFF PASS merlin_prach: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   ok   lane utilization 60.14% (target 63%)
+   ok   north lanes 11.868 um apart (channel at most 12 um)
+   ok   prach_lane VDD 0.998% (at most 1%)
+   make signoff: PASS
+
+Every own check passed with nothing listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup func SS / TT / FF (ps)
+     - +4.6 / +162.0 / +206.0
+     - +17.6 / +99.8 / +140.3
+   * - hold func SS / TT / FF (ps)
+     - +20.9 / +15.1 / +5.3
+     - +32.6 / +21.1 / +12.3
+   * - setup scan_shift SS / TT / FF (ns)
+     - +7.207 / +7.283 / +7.327
+     - +6.829 / +7.032 / +7.145
+   * - TNS
+     - 0
+     - 0
+   * - port skew func SS (ps, at most 34.5)
+     - 16.5
+     - 10.4
+   * - clock slew (ps, at most 60)
+     - 40.1
+     - 41.1
+   * - DRC, router violations, overflow
+     - pass (0 judged markers in 78 of 390 windows), 0, 0
+     - pass (0 judged markers in 385 of 1,924 windows), 0, 0
+   * - IR drop VDD / VSS
+     - 0.998% / 0.899%
+     - 1.567% / 1.350% (sums 2.565% / 2.249%)
+   * - power
+     - 168.5 mW
+     - 773.6 mW
+   * - utilization
+     - 60.14% (15,360 um2 of cells with taps, 6,648 um2 of macros)
+     -
+   * - standard-cell area (sign-off, without taps)
+     - 15,271 um2
+     - 4,547 um2
+   * - die
+     - 250.83 x 149.31 um (37,451 um2)
+     - 515.754 x 368.28 um (189,942 um2, 1.4004:1)
+   * - coverage lines / branches
+     - 92.8% / 91.3%
+     - 94.5% / 93.7%
+   * - mutants all / control
+     - 26 of 30 / 20 of 20
+     - 27 of 30 / 19 of 20
+   * - faults
+     - 1 of 1
+     - 4 of 4
+
+The lane's VDD drop, 0.998% of its 1.0% share, is the figure nearest its
+limit; the lane's M6 straps are 249 um long now against 222 um, 28 a rail
+against 31. Hold at FF in the lane is +5.3 ps (was +8.6 ps); the flow's
+hold margin is 10 ps in the router's own timing. Flat timing: func SS setup
++4.6 ps and hold +21.9 ps, FF setup +138.1 ps and hold +5.4 ps; scan_shift
+SS setup +6,834 ps, FF hold +5.4 ps. SLVT share 22.93% in each lane, 15.14%
+in the top and 22.39% of the design's cells. Idle power 4.90 mW against
+366.12 mW (1.34%). Every scan chain shifts (6,587 to 6,592 flops, fabric
+798), the four-state check and the latency comparison (450 cycles in 12
+cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
+read path, on the typical-only SRAM views and so an estimate, is at
++84.7 ps (``data_odd[2]`` from ``u_bank_7_1``).
