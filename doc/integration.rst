@@ -241,24 +241,24 @@ testbench's sustained workload.
      - Share of the 3% limit
      - Run
    * - ``prach_lane``, each
-     - 173.4 mW
-     - 0.25 A
-     - 0.975% (6.8 mV)
-     - 0.916% (6.4 mV)
+     - 168.5 mW
+     - 0.24 A
+     - 0.998% (7.0 mV)
+     - 0.899% (6.3 mV)
      - 1.0%
-     - release 1.1
+     - release 1.2
    * - ``merlin_prach`` with its lanes
-     - 793 mW
-     - 1.13 A
-     - 1.518% (10.6 mV)
-     - 1.298% (9.1 mV)
+     - 774 mW
+     - 1.11 A
+     - 1.567% (11.0 mV)
+     - 1.350% (9.5 mV)
      - 2.0%
-     - release 1.1
+     - release 1.2
    * - both levels
      -
      -
-     - 2.49%
-     - 2.22%
+     - 2.57%
+     - 2.25%
      - 3.0%
      -
 
@@ -352,7 +352,7 @@ Grid design
 
 The sign-off analysis takes a hardened block's whole current at the point of
 each supply strap nearest the block's centre. For a lane that is one column
-of 31 M6 straps per rail, about 8 mA on each strap. An M6 strap of 0.288 um
+of 28 M6 straps per rail, about 8.6 mA on each strap. An M6 strap of 0.288 um
 costs 1.32 ohm a micron, so a via 1 um from the column would cost about
 10 mV, and a V6 array of 4 by 7 cuts costs 0.29 ohm. The M7 straps over the
 column are therefore the widest that M7 allows, and the pair next to the
@@ -367,12 +367,12 @@ column. Both are drawn at 2.0 um, the largest width the kit allows, with at
 least 1.0 um between rails, so each rail has a sheet of about 1.2 ohm a
 square on each layer. The pitch of M9, 6.25 um, divides the bump pitch, so
 every column of pads sees the same straps. The lanes' centre columns lie
-6.8 um from the middle of a pad column, inside the pads, and a VSS strap
-under the pads runs about 0.6 um from each. The nearest VDD strap under a
-pad is 3.7 um from a lane's column, but each lane has four VDD pad rows
-along it against three VSS rows, because the outer VSS pads stand 42 um
-from the die's north and south edges against 17 um for VDD. With M9 every
-6.0 um, the nearest VSS strap under a pad stood 5.1 um from the column and
+6.4 um from the middle of a pad column, inside the pads. On the die of
+release 1.2 each lane has three VDD and three VSS pad rows along it, the
+outer VDD pads standing 9 um and the outer VSS pads 34 um from the die's
+north and south edges (four VDD rows a lane on the taller die of release
+1.1). In release 1.0, with M9
+every 6.0 um, the nearest VSS strap under a pad stood 5.1 um from the column and
 the lanes' VSS drop was 12.8 mV. The 6.25 um pitch and its phase bring it
 to 7.2 mV.
 
@@ -406,6 +406,10 @@ setup by 17 ps at sign-off, so the macros keep straps of 0.12 um every
      - 1.518% (10.6 mV)
      - 1.298% (9.1 mV)
      - the same two macros
+   * - the same grid on the die of release 1.2
+     - 1.567% (11.0 mV)
+     - 1.350% (9.5 mV)
+     - from the sign-off run in ``make signoff`` of a8f342c
 
 Scan
 ====
@@ -417,7 +421,7 @@ Core chain k enters at ``scan_in[k]``, runs through chain k of ``u_lane0`` to
 clocks at 100 MHz or less. Only ``func`` and ``scan_shift`` are constrained,
 so capture with ``test_mode`` high is not timed.
 
-.. list-table:: Chains (releases 1.0 and 1.1)
+.. list-table:: Chains (releases 1.0 to 1.2)
    :header-rows: 1
 
    * - Chains
@@ -537,10 +541,10 @@ corner with its delays derated by 10% each way. Every figure that rests on
 it is an estimate:
 
 * setup and hold of each path that starts or ends at a memory pin, such as
-  the accumulator's read path (``data_odd[17]``, +29.6 ps at SS)
+  the accumulator's read path (``data_odd[2]``, +84.7 ps at SS)
 * every power figure above, and the static drops that rest on them
 
 The figures above come from the whole sign-off runs of both levels in
-``make signoff`` of cb0b8e1 (release 1.1), which gave SIGNOFF PASS at each
+``make signoff`` of a8f342c (release 1.2), which gave SIGNOFF PASS at each
 level with every own check passing. The hand-off views in ``build/handoff``
 are written from these layouts by ``make handoff``.
