@@ -286,3 +286,15 @@ in the top and 22.39% of the design's cells. Idle power 4.90 mW against
 cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
 read path, on the typical-only SRAM views and so an estimate, is at
 +84.7 ps (``data_odd[2]`` from ``u_bank_7_1``).
+
+The release runs (``signoff run --release -j 8``) followed in the working
+checkout at 651b7e4, which adds this run's records to a8f342c, the lane's
+first and then the top's, on layouts byte for byte those above. During the
+top's run the working tree also held the README of the next commit, which
+no check reads::
+
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The lane's release run took 1,607 s and the top's 2,490 s, and both passed
+the lock and record checks (record 22 of 22 at the top).
