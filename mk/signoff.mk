@@ -36,7 +36,7 @@ LAYOUT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEF
 SIGNOFF_CHECKS := check-flat-timing check-slvt-share check-lane-floorplan check-ir-rails
 OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power latency-compare
 
-.PHONY: signoff signoff-runs signoff-build signoff-checks signoff-checks-cases handoff \
+.PHONY: signoff signoff-runs signoff-build signoff-checks signoff-checks-cases handoff check-handoff check-handoff-case \
   $(SIGNOFF_CHECKS) $(addsuffix -case,$(SIGNOFF_CHECKS))
 
 # After the sign-off runs, flat timing reads their extraction. RC rules are
@@ -47,13 +47,16 @@ SIGNOFF_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(TO
 # lane's sign-off run goes beside the checks that read only the layouts. The
 # top's run follows on its own, since its power, IR and level checks read the
 # lane's report, which a run writes only at its end. The checks that read the
-# runs' extraction come last. The target fails at the end if any part failed.
+# runs' extraction come last, then the hand-off views, which are written from
+# that extraction and read back, and the withdrawn-shape check again over
+# them. The target fails at the end if any part failed.
 SIGNOFF_LOG_DIR := build/signoff-logs
 SIGNOFF_JOBS := 8
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 LATE_CHECKS := check-flat-timing check-ir-rails
+HANDOFF_STEPS := handoff check-handoff check-withdrawn
 EARLY_CHECKS := $(filter-out $(LATE_CHECKS),$(OWN_CHECKS))
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_LOG_DIR)/$(1).exit
@@ -75,6 +78,9 @@ signoff-runs:
 	done; \
 	for check in $(LATE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_PARASITICS) || failed="$$failed $$check"; \
+	done; \
+	for step in $(HANDOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -198,46 +204,61 @@ check-ir-rails-case:
 	@echo "ir_rails.py rejected the case as it must"
 
 # hand-off views
-# The lane's come from prach_lane-abstract. The top's LEF and Liberty are
-# written from its final database, one session a corner.
+# Written once the sign-off runs have extracted both levels, from the final
+# databases with that extraction, one session a mode and corner. Every arc
+# then carries the block's own derates (doc/integration.rst, section Views).
 HANDOFF_DIR := build/handoff
+HANDOFF_ARCS := $(CHECK_DIR)/handoff
 HANDOFF_MODES := func scan_shift
-HANDOFF_VIEWS := .gds .lef _ss.lib _tt.lib _ff.lib .v .spef .sdc $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
-handoff_inputs = $(LANE_GDS) $(LANE_VIEWS)/prach_lane.lef $(addprefix $(LANE_VIEWS)/prach_lane_,ss.lib tt.lib ff.lib) \
-  $(LANE_NETLIST) $(LANE_SPEF) $(LANE_VIEWS)/prach_lane.sdc $(LANE_PNR_DIR)/eco.odb \
-  $(TOP_GDS) $(TOP_PNR_DIR)/eco.odb $(TOP_NETLIST) $(TOP_SPEF) $(TOP_SDC)
-top_views = $(call pnr_env,merlin_prach) PNR_DIR=$(TOP_PNR_DIR) VIEW_DIR=$(HANDOFF_DIR)/merlin_prach TIMING_MODEL=1 TIMING_HOOKS=$(TIMING_HOOKS) \
-  CORNERS=$(1) $(2) $(PNR_RUN) -log $(HANDOFF_DIR)/merlin_prach/views_$(1).log flow/common/abstract.tcl
+HANDOFF_CORNERS := slow:SS:ss typical:TT:tt fast:FF:ff
+HANDOFF_DERATES := --late 1.05 --early 0.95
+HANDOFF_VIEWS := .gds .lef .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,ss tt ff,_$(mode)_$(corner).lib))
+handoff_inputs = $(LANE_GDS) $(TOP_GDS) $(LANE_PNR_DIR)/eco.odb $(TOP_PNR_DIR)/eco.odb $(LANE_PNR_DIR)/final.v $(TOP_NETLIST) \
+  $(foreach corner,SS TT FF,$(LANE_SIGNOFF)/parasitics/$(corner).spef $(TOP_SIGNOFF)/parasitics/$(corner).spef)
+handoff_spef = $(if $(filter prach_lane,$(1)),$(LANE_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(2).spef
+handoff_pnr = $(if $(filter prach_lane,$(1)),$(LANE_PNR_DIR),$(TOP_PNR_DIR))
 
-# The SDC copies source /opt/signoff/sdc.tcl for the port budgets. Each level
-# also gets one SDC a mode that reads without it, its budgets resolved against
-# the register of the routed tree nearest the mean clock arrival at SS. At TT
-# and FF that register lies within 2 ps of the corner's own mean.
-handoff_sdc = $(call pnr_env,$(1)) PNR_DIR=$(2) SDC_FILE=$(3) SPEF_FILE=$(4) CORNERS=slow \
-  SIGNOFF_MODE=$(5) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(5).sdc \
-  $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/sdc_$(5).log flow/common/handoff_sdc.tcl
+# one view: level, mode, corner as kit:extraction:file
+handoff_corner = $(word $(2),$(subst :, ,$(1)))
+handoff_view = $(call pnr_env,$(1)) PNR_DIR=$(call handoff_pnr,$(1)) VIEW_DIR=$(HANDOFF_DIR)/$(1) TIMING_HOOKS=$(TIMING_HOOKS) \
+  CORNERS=$(call handoff_corner,$(3),1) VIEW_MODE=$(2) SPEF_FILE=$(call handoff_spef,$(1),$(call handoff_corner,$(3),2)) \
+  ARCS_FILE=$(HANDOFF_ARCS)/$(1)_$(2)_$(call handoff_corner,$(3),3)_block.tsv $(if $(filter func:slow,$(2):$(call handoff_corner,$(3),1)),ABSTRACT=1) \
+  $(PNR_RUN) -log $(HANDOFF_ARCS)/views_$(1)_$(2)_$(call handoff_corner,$(3),3).log flow/common/handoff_views.tcl
+
+# The SDC of each mode is written with the port budgets resolved against the
+# register of the routed tree nearest the mean clock arrival at SS, so that it
+# reads in any timer. At TT and FF that register lies within 2 ps of the
+# corner's own mean.
+handoff_sdc = $(call pnr_env,$(1)) PNR_DIR=$(call handoff_pnr,$(1)) SPEF_FILE=$(call handoff_spef,$(1),SS) CORNERS=slow \
+  SIGNOFF_MODE=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+  $(PNR_RUN) -log $(HANDOFF_ARCS)/sdc_$(1)_$(2).log flow/common/handoff_sdc.tcl
 
 handoff: THREADS = $(CHECK_THREADS)
 handoff: $(KIT_STAMP)
 	@missing=""; for file in $(handoff_inputs); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing:$$missing"; exit 1; fi
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/prach_lane $(HANDOFF_DIR)/merlin_prach
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_ARCS) && mkdir -p $(HANDOFF_ARCS) $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
+	@for level in $(LEVELS); do \
+	  spef=$(LANE_SIGNOFF)/parasitics; test $$level = prach_lane || spef=$(TOP_SIGNOFF)/parasitics; \
+	  for corner in TT FF; do cmp -s $$spef/SS.spef $$spef/$$corner.spef \
+	    || { echo "handoff: $$level's $$corner extraction differs from SS; deliver one SPEF a corner"; exit 1; }; done; \
+	  cp $$spef/SS.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	done
 	cp $(LANE_GDS) $(HANDOFF_DIR)/prach_lane/prach_lane.gds
-	cp $(LANE_VIEWS)/prach_lane.lef $(addprefix $(LANE_VIEWS)/prach_lane_,ss.lib tt.lib ff.lib) $(HANDOFF_DIR)/prach_lane/
-	cp $(LANE_NETLIST) $(HANDOFF_DIR)/prach_lane/prach_lane.v
-	cp $(LANE_SPEF) $(HANDOFF_DIR)/prach_lane/prach_lane.spef
-	cp $(LANE_VIEWS)/prach_lane.sdc $(HANDOFF_DIR)/prach_lane/prach_lane.sdc
 	cp $(TOP_GDS) $(HANDOFF_DIR)/merlin_prach/merlin_prach.gds
+	cp $(LANE_PNR_DIR)/final.v $(HANDOFF_DIR)/prach_lane/prach_lane.v
 	cp $(TOP_NETLIST) $(HANDOFF_DIR)/merlin_prach/merlin_prach.v
-	cp $(TOP_SPEF) $(HANDOFF_DIR)/merlin_prach/merlin_prach.spef
-	cp $(TOP_SDC) $(HANDOFF_DIR)/merlin_prach/merlin_prach.sdc
-	$(call top_views,slow,ABSTRACT=1)
-	$(call top_views,typical)
-	$(call top_views,fast)
-	$(call handoff_sdc,prach_lane,$(LANE_PNR_DIR),$(LANE_VIEWS)/prach_lane.sdc,$(LANE_SPEF),func)
-	$(call handoff_sdc,prach_lane,$(LANE_PNR_DIR),$(LANE_VIEWS)/prach_lane.sdc,$(LANE_SPEF),scan_shift)
-	$(call handoff_sdc,merlin_prach,$(TOP_PNR_DIR),$(TOP_SDC),$(TOP_SPEF),func)
-	$(call handoff_sdc,merlin_prach,$(TOP_PNR_DIR),$(TOP_SDC),$(TOP_SPEF),scan_shift)
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_view,$(level),$(mode),$(corner)) \
+	    || { tail -5 $(HANDOFF_ARCS)/views_$(level)_$(mode)_$(call handoff_corner,$(corner),3).log; exit 1; };)))
+	@for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in ss tt ff; do \
+	  view=$(HANDOFF_DIR)/$$level/$${level}_$${mode}_$$corner; \
+	  drop=""; if [ $$mode = func ]; then drop='scan_out.*'; fi; \
+	  $(PYTHON_EXE) scripts/adjust_view.py $$view.raw.lib $$view.lib --lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	    --cell $$level $(HANDOFF_DERATES) $${drop:+--drop-arcs "$$drop"} || exit 1; \
+	  rm $$view.raw.lib; \
+	done; done; done
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) || exit 1;))
 	@for level in $(LEVELS); do for view in $(HANDOFF_VIEWS); do \
 	  test -s $(HANDOFF_DIR)/$$level/$$level$$view || { echo "handoff: $$level$$view was not made"; exit 1; }; \
 	done; done
@@ -246,3 +267,51 @@ handoff: $(KIT_STAMP)
 	    echo "handoff: $${level}_$$mode.sdc sources a file"; exit 1; fi; \
 	done; done
 	ls -l $(HANDOFF_DIR)/*
+
+# read-back
+# Each view is read in a timer session of its own with only the kit's cell
+# views beside it, its ports timed as the block's own were, and the two sets
+# of arcs compared, with the Liberty, LEF and SDC checks and the GDS check.
+check-handoff: $(KIT_STAMP)
+	@failed=0; \
+	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in ss tt ff; do \
+	  LEVEL=$$level VIEW_MODE=$$mode CORNER=$$corner KIT_DIR=$(KIT_DIR) \
+	    VIEW_FILE=$(HANDOFF_DIR)/$$level/$${level}_$${mode}_$$corner.lib \
+	    ARC_FILE=$(HANDOFF_ARCS)/$${level}_$${mode}_$${corner}_view.tsv \
+	    sta -no_init -no_splash -exit -threads 1 scripts/view_arcs.tcl \
+	    > $(HANDOFF_ARCS)/read_$${level}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_ARCS)/read_$${level}_$${mode}_$$corner.log; failed=1; }; \
+	done; done; done; \
+	$(PYTHON_EXE) scripts/check_views.py --arcs $(HANDOFF_ARCS) --handoff $(HANDOFF_DIR) --kit-liberty $(KIT_DIR)/lib/NLDM \
+	  > $(HANDOFF_ARCS)/check_views.txt 2>&1 || failed=1; \
+	cat $(HANDOFF_ARCS)/check_views.txt; \
+	test $$failed -eq 0
+
+# The views of release 1.2 (make handoff at 651b7e4, kept in HANDOFF_CASE_DIR)
+# carry func views alone, underated clock-to-output arcs, scan output arcs,
+# the cells' area and SDC without units. The read-back must fail each.
+HANDOFF_CASE_DIR ?= build/handoff-1.2
+HANDOFF_CASE := $(CHECK_DIR)/handoff-case
+check-handoff-case: $(KIT_STAMP)
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(addprefix $(HANDOFF_CASE)/,$(LEVELS) arcs)
+	@for level in $(LEVELS); do \
+	  cp $(HANDOFF_CASE_DIR)/$$level/$$level.lef $(HANDOFF_CASE_DIR)/$$level/$${level}_*.sdc $(HANDOFF_CASE)/$$level/ || exit 1; \
+	  for corner in ss tt ff; do \
+	    cp $(HANDOFF_CASE_DIR)/$$level/$${level}_$$corner.lib $(HANDOFF_CASE)/$$level/$${level}_func_$$corner.lib || exit 1; \
+	    cp $(HANDOFF_ARCS)/$${level}_func_$${corner}_block.tsv $(HANDOFF_CASE)/arcs/ || exit 1; \
+	    LEVEL=$$level VIEW_MODE=func CORNER=$$corner KIT_DIR=$(KIT_DIR) \
+	      VIEW_FILE=$(HANDOFF_CASE)/$$level/$${level}_func_$$corner.lib \
+	      ARC_FILE=$(HANDOFF_CASE)/arcs/$${level}_func_$${corner}_view.tsv \
+	      sta -no_init -no_splash -exit -threads 1 scripts/view_arcs.tcl > $(HANDOFF_CASE)/arcs/read_$${level}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	@if $(PYTHON_EXE) scripts/check_views.py --arcs $(HANDOFF_CASE)/arcs --handoff $(HANDOFF_CASE) \
+	  --kit-liberty $(KIT_DIR)/lib/NLDM --shown 100000 > $(HANDOFF_CASE)/check_views.txt 2>&1; then \
+	  tail -3 $(HANDOFF_CASE)/check_views.txt; echo "check_views.py passed the views of release 1.2"; exit 1; fi
+	@for finding in "scan_shift_ss.lib is missing" "area 21783" "area 97183" "holds no set_units" \
+	    "C_max drain_data.*difference" "C_max prach_ready.*difference" "scan_out.*false path"; do \
+	  count=$$(grep -c "^FAIL .*$$finding" $(HANDOFF_CASE)/check_views.txt); \
+	  echo "$$finding: $$count FAIL lines"; \
+	  test $$count -gt 0 || { echo "check_views.py missed the fault: $$finding"; exit 1; }; done
+	@tail -1 $(HANDOFF_CASE)/check_views.txt
+	@echo "check_views.py rejected the views of release 1.2 as it must"

@@ -12,3 +12,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
+
+# The values are in the kit's units, ps and fF, which the written file does
+# not state, so a chip timer with other library units would misread them.
+set file [open $::env(HANDOFF_SDC)]
+set lines [split [read $file] \n]
+close $file
+set first [lsearch -regexp $lines {^[^#]}]
+set lines [linsert $lines $first "set_units -time ps -capacitance fF"]
+set file [open $::env(HANDOFF_SDC) w]
+puts -nonewline $file [join $lines \n]
+close $file
