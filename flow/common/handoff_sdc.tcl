@@ -11,6 +11,17 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# The hand-off views of a hardened block carry its own derates, so its
+# instances take none here. The flow's views of the block leave its
+# clock-to-output underated, which the derates above cover in the flow.
+foreach file $block_lefs {
+  set blocks [get_cells -quiet -filter "ref_name == [file rootname [file tail $file]]" *]
+  if {[llength $blocks]} {
+    set_timing_derate -cell_delay -early 1.0 $blocks
+    set_timing_derate -cell_delay -late 1.0 $blocks
+  }
+}
+
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
 
 # The values are in the kit's units, ps and fF, which the written file does
