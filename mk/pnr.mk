@@ -66,21 +66,31 @@ check-floorplan-case:
 	@echo "check_floorplan.tcl rejected the top's outline faults as it must"
 
 # GDS
-# KLayout streams the final DEF with the platform's layer map and merges the
-# cell layouts. The memories have no layout and stay empty cells.
+# KLayout streams the final DEF with the platform's layer map. Each standard
+# cell is filled from the kit's GDS and each hardened block is taken with its
+# whole tree from its own GDS, so no cell is defined or drawn twice. The
+# memories have no layout and stay undefined in the stream. The read-back
+# check must pass before the file replaces final.gds.
 CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
+GDS_BLOCKS_merlin_prach := prach_lane=$(BLOCK_GDS_merlin_prach)
+
+build/pnr/merlin_prach/final.gds: $(BLOCK_GDS_merlin_prach)
 
 build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output build/pnr/$*/klayout.lyt --reference-dir build/pnr/$* \
 	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$*)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$* -rd in_def=$< \
-	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=build/pnr/$*/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > build/pnr/$*/gds.log 2>&1 || { tail -20 build/pnr/$*/gds.log; exit 1; }
-	tail -3 build/pnr/$*/gds.log
+	klayout -zz -rd design=$* -rd def_file=$< -rd tech_file=build/pnr/$*/klayout.lyt \
+	  -rd cell_gds="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_$*)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=build/pnr/$*/merged.gds -r scripts/merge_gds.py > build/pnr/$*/gds.log 2>&1 \
+	  || { tail -20 build/pnr/$*/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds.py --gds build/pnr/$*/merged.gds --top $* --cells $(CELL_GDS) \
+	  $(addprefix --block ,$(GDS_BLOCKS_$*)) --allow-empty '$(GDS_ALLOW_EMPTY)' > build/pnr/$*/gds_check.log 2>&1 \
+	  || { grep FAIL build/pnr/$*/gds_check.log | head -20; exit 1; }
+	mv build/pnr/$*/merged.gds $@
+	tail -4 build/pnr/$*/gds_check.log
 
 # the documents' pictures, written from the routed layouts' images
 doc/merlin_prach_routed.png: build/pnr/merlin_prach/final.png
