@@ -272,7 +272,10 @@ handoff: $(KIT_STAMP)
 # Each view is read in a timer session of its own with only the kit's cell
 # views beside it, its ports timed as the block's own were, and the two sets
 # of arcs compared, with the Liberty, LEF and SDC checks and the GDS check.
-check-handoff: $(KIT_STAMP)
+HANDOFF_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(FLAT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+check-handoff: THREADS = $(CHECK_THREADS)
+check-handoff: $(KIT_STAMP) $(HANDOFF_SEQ_LIBS)
 	@failed=0; \
 	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in ss tt ff; do \
 	  LEVEL=$$level VIEW_MODE=$$mode CORNER=$$corner KIT_DIR=$(KIT_DIR) \
@@ -285,6 +288,20 @@ check-handoff: $(KIT_STAMP)
 	$(PYTHON_EXE) scripts/check_views.py --arcs $(HANDOFF_ARCS) --handoff $(HANDOFF_DIR) --kit-liberty $(KIT_DIR)/lib/NLDM \
 	  > $(HANDOFF_ARCS)/check_views.txt 2>&1 || failed=1; \
 	cat $(HANDOFF_ARCS)/check_views.txt; \
+	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in SS TT FF; do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) KIT_DIR=$(KIT_DIR) \
+	    LIBERTY_DIR=$(FLAT_LIBERTY_DIR) REPORT_FILE=$(HANDOFF_ARCS)/$$level.$$mode.$$corner.rpt \
+	    sta -no_init -no_splash -exit -threads $(THREADS) scripts/read_netlist.tcl \
+	    > $(HANDOFF_ARCS)/netlist_$${level}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_ARCS)/netlist_$${level}_$${mode}_$$corner.log; failed=1; }; \
+	done; done; done; \
+	$(PYTHON_EXE) scripts/netlist_summary.py --reports $(HANDOFF_ARCS) --signoff $(dir $(LANE_SIGNOFF)) || failed=1; \
+	for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_DIR)/$$level/$$level.gds --top $$level --cells $(CELL_GDS) \
+	    $$(test $$level = merlin_prach && echo --block prach_lane=$(HANDOFF_DIR)/prach_lane/prach_lane.gds) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' > $(HANDOFF_ARCS)/check_gds_$$level.txt 2>&1 || failed=1; \
+	  grep -v "^FAIL" $(HANDOFF_ARCS)/check_gds_$$level.txt; grep -m 20 "^FAIL" $(HANDOFF_ARCS)/check_gds_$$level.txt; \
+	done; \
 	test $$failed -eq 0
 
 # The views of release 1.2 (make handoff at 651b7e4, kept in HANDOFF_CASE_DIR)
@@ -314,4 +331,11 @@ check-handoff-case: $(KIT_STAMP)
 	  echo "$$finding: $$count FAIL lines"; \
 	  test $$count -gt 0 || { echo "check_views.py missed the fault: $$finding"; exit 1; }; done
 	@tail -1 $(HANDOFF_CASE)/check_views.txt
-	@echo "check_views.py rejected the views of release 1.2 as it must"
+	@if $(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_CASE_DIR)/merlin_prach/merlin_prach.gds --top merlin_prach \
+	  --cells $(CELL_GDS) --block prach_lane=$(HANDOFF_CASE_DIR)/prach_lane/prach_lane.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(HANDOFF_CASE)/check_gds.txt 2>&1; then \
+	  cat $(HANDOFF_CASE)/check_gds.txt; echo "check_gds.py passed the top's GDS of release 1.2"; exit 1; fi
+	@count=$$(grep -c "^FAIL cell .*every shape twice" $(HANDOFF_CASE)/check_gds.txt); \
+	echo "cells with every shape twice: $$count FAIL lines"; \
+	test $$count -gt 0 || { echo "check_gds.py missed the doubled cells"; exit 1; }
+	@echo "check_views.py and check_gds.py rejected the views of release 1.2 as they must"
