@@ -218,6 +218,26 @@ does not enter it. The minimum is 0 at every port. Inputs are driven by
      - at most 689.6 ps to the synchronizer, no hold check
      - 2.5 ns
 
+.. list-table:: Mean clock arrival at the registers (sign-off extraction, no input drivers)
+   :header-rows: 1
+
+   * - Level, clock
+     - SS
+     - TT
+     - FF
+   * - top ``core_clk``
+     - 353.86 ps
+     - 268.29 ps
+     - 219.42 ps
+   * - top ``hclk``
+     - 153.47 ps
+     - 119.98 ps
+     - 100.68 ps
+   * - lane ``core_clk``
+     - 244.23 ps
+     - 183.56 ps
+     - 149.72 ps
+
 Every lane port is registered on both sides. The lane's own constraints
 leave 45% of the ``core_clk`` period (310.3 ps) outside the lane on its data
 ports and 25% (172.4 ps) on its test inputs in ``func``, and 2.5 ns on every
@@ -462,45 +482,182 @@ Views
 =====
 
 ``make handoff`` writes the views of both levels to ``build/handoff/LEVEL``
-from the final layouts that ``make signoff-build`` makes, each file named
-after its level (``prach_lane_ss.lib``, for example). It fails when an input
-is missing or a view comes out empty.
+once the sign-off runs have extracted both final layouts, and ``make
+check-handoff`` reads them back (section Read-back). ``make signoff`` runs
+both after the sign-off runs. Every file is named after its level, and a
+Liberty view also after its mode and corner, so that a chip flow picks it by
+both.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - How it is made
    * - GDS
-     - KLayout streams the router's final DEF with the kit's layer map and
-       merges the cells' GDS, the lane's into the top's. The kit holds no
-       layout of the memories, so ``fakeram7_256x32``,
-       ``fakeregfile_128x64`` and ``fakeregfile_64x64`` are empty cells that
-       the chip's merge must fill.
+     - ``LEVEL.gds``
+     - KLayout streams the router's final DEF with the kit's layer map. Each
+       standard cell comes once from the kit's cell GDS, and in the top each
+       lane cell comes with its whole subtree from the lane's own GDS, so
+       every cell is defined once and the lane's subtree equals the lane's
+       GDS shape for shape. The kit holds no layout of the memories, so
+       ``fakeram7_256x32``, ``fakeregfile_128x64`` and
+       ``fakeregfile_64x64`` are placed but not defined in the stream, and
+       the chip's merge must supply them. The top's file holds 297
+       structures and 138.1 million placed shapes, each lane 28.6 million.
    * - LEF
+     - ``LEVEL.lef``
      - Abstract of the final database, every used layer obstructed over the
        whole outline.
-   * - Liberty SS, TT and FF
-     - Timing model of the final database with the router's parasitics and
-       propagated clocks in ``func``, each written in a session with its one
-       corner, because a second corner leaks the slow clock-to-output into
-       the fast view. The input driver is left out, so that the model does
-       not count it into every arc.
+   * - Liberty
+     - ``LEVEL_func_ss.lib``, ``LEVEL_func_tt.lib``, ``LEVEL_func_ff.lib``,
+       ``LEVEL_scan_shift_ss.lib``, ``LEVEL_scan_shift_tt.lib``,
+       ``LEVEL_scan_shift_ff.lib``
+     - Timing model of the final database with the sign-off extraction and
+       propagated clocks, one session for each mode and corner, because a
+       second corner leaks the slow clock-to-output into the fast view. The
+       input drivers are left out, so that the model does not count them
+       into every arc. The cell area is the outline's (189,941.9 um2 for the
+       top, 37,451.4 um2 for the lane).
    * - netlist
+     - ``LEVEL.v``
      - The router's netlist after the ECO round. The top's holds the lanes
        as instances of ``prach_lane``.
    * - SPEF
-     - The router's extraction of the final layout with the kit's RC rules,
-       not the sign-off extraction. The top's SPEF holds its own nets, so
-       the lane's SPEF is read for each of ``u_lane0`` to ``u_lane3``.
+     - ``LEVEL.spef``
+     - The sign-off run's extraction of the final layout. The kit has one
+       set of RC rules, so the run's SS, TT and FF files are identical, and
+       ``make handoff`` fails if they ever differ. The top's SPEF holds its
+       own nets. Timed with the lanes' Liberty views it needs nothing else;
+       timed with the lanes' netlists, the lane's SPEF is read for each of
+       ``u_lane0`` to ``u_lane3``.
    * - SDC by mode
-     - ``LEVEL_func.sdc`` and ``LEVEL_scan_shift.sdc``, written by the router
-       from the final database and parasitics with the port budgets resolved
-       to numbers at SS, so that they read in any timer. The project's own
-       constraints (``LEVEL.sdc``, one file for both modes, selected by
-       ``SIGNOFF_MODE``) are handed off too; they source the sign-off
-       command's helper for the mean clock arrival and read only where that
-       command is installed.
+     - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``
+     - Written by the router from the final database and the sign-off
+       extraction, with the port budgets resolved to numbers against the
+       register of the routed tree nearest the mean clock arrival at SS, so
+       that they read in any timer. Each begins with
+       ``set_units -time ps -capacitance fF``. The top's gives the lane
+       instances no derate of their own, for the reason in section
+       Derates.
+
+The project's own constraints (``constraints/LEVEL.sdc``, one file for both
+modes) are not handed off, because they source the sign-off command's helper
+for the mean clock arrival and read only where that command is installed.
+
+Derates
+-------
+
+Every arc of every Liberty view holds the block's own on-chip variation, as
+the block's sign-off timing does: 5% early and late on cells and nets, and
+10% on the memory arcs, whose views are typical only. The model writer
+derates the setup, hold and minimum-period figures but leaves the
+clock-to-output and clock-tree delays underated, so ``scripts/adjust_view.py``
+scales those tables by 1.05 where they hold late times and by 0.95 where they
+hold early times (the groups with an ``sdf_cond``, and
+``min_clock_tree_path``). Transition tables are not scaled, since the
+derates apply to delays only.
+
+Chip timing must apply no derate of its own to a view's arcs. In OpenSTA
+this is ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
+view's instance. The chip's derates still apply to its own wires and to the
+clock path up to the view's clock pin. With this, chip timing of a view
+reproduces the block's own timing of each port within the read-back's
+tolerance.
+
+Note that the top's own flow and sign-off read the lane through other views,
+``build/views/prach_lane``, written from the router's extraction with the
+clock-to-output arcs underated, because the top's constraints derate every
+cell, the lanes included, by 5%. Those views are not handed off.
+
+Modes
+-----
+
+The ``func`` views are written with the ``func`` constraints. They give the
+scan outputs no arc, because ``func`` does not observe them. The
+``scan_shift`` views are written with the ``scan_shift`` constraints except
+that ``scan_en`` and ``test_mode`` are left free, so that the chip times them
+through shift and capture at the scan clock. Their other arcs then also
+include the capture paths at the 10 ns period.
+
+.. list-table:: Inputs without an arc
+   :header-rows: 1
+
+   * - Level
+     - Inputs
+     - ``func``
+     - ``scan_shift``
+     - Reason
+   * - top
+     - ``haddr[1:0]``, ``htrans[0]``, ``hburst[2:0]``, ``hprot[3:0]``
+     - no arc
+     - no arc
+     - they drive nothing, because word transfers are aligned, a transfer is
+       marked by ``htrans[1]`` alone, and bursts and protection types are
+       served alike (interface specification, section Registers)
+   * - top, lane
+     - ``scan_en``, ``test_mode``
+     - no arc
+     - arcs to ``core_clk`` (both) and ``hclk`` (top ``scan_en``)
+     - low in functional operation (interface specification, section Ports)
+
+``core_rst_n`` has a setup arc to ``core_clk`` in both modes. In ``func`` the
+block bounds that path to one core period without a clock and checks no hold
+on it, since the reset is asserted asynchronously. In ``scan_shift``
+``test_mode`` bypasses the synchronizer, and the port is timed as a plain
+input with a hold arc.
+
+Extraction
+----------
+
+The Liberty views, the SPEF and the written SDC come from the extraction that
+the sign-off run judged, read from ``build/signoff/LEVEL/parasitics``. The
+router's own extraction, which the flow times with, is not handed off.
+
+Read-back
+---------
+
+``make check-handoff`` reads every Liberty view as a chip team would, in
+OpenSTA with only the kit's cell views beside it: the view is instantiated
+once in a wrapper with each pin on a port of its name, the clocks are
+created at the mode's periods and propagated, and no derate is set. Every
+port is then timed against each clock it relates to, with no clock
+uncertainty and a port delay of 0 ps, exactly as the block's own timing is
+measured at the end of the session that writes the view (committed
+constraints of the mode, sign-off extraction, the block's derates):
+
+* input setup arc S, the period less the setup slack
+* input hold arc H, the hold slack negated
+* clock-to-output arcs C_max and C_min, the period less the setup slack and
+  the hold slack of the output
+
+Both are read under two conditions, with the clock ports ideal in both:
+
+* a: inputs at 0 ps slew, outputs loaded with 4 fF
+* b: inputs driven by ``BUFx4_ASAP7_75t_L``, the budget's driver, and
+  outputs loaded with 10 fF, a chip-typical load of about 50 um of wire and
+  a few pins
+
+A view arc must lie within max(2 ps, 0.5% of the block's value) of the
+block's. The view is a table model that interpolates between its index
+points and rounds to 0.01 ps, and the block's derates are exact in it
+otherwise. Under the driver an input's tolerance grows by the driver's
+load-dependent delay into the view pin's capacitance (from the kit's
+``BUFx4_ASAP7_75t_L`` table), because the view hangs the port net's whole
+capacitance on the driver while the block's timer shields part of it behind
+the net's resistance. A port with an arc in one and not the other fails, as
+does an arc that misses its budget (section Port budgets), judged with the
+smaller of the two values: inputs under condition b and outputs under
+condition a, as the budgets are defined. With L the mean clock arrival at
+the block's registers at that corner, T the period and U the setup
+uncertainty, S must be at most T - U - B - L, C_max at most T + L - U - B,
+H at most L - 8 ps and C_min at least L + 8 ps.
+
+The check also fails on a missing view, a Liberty area other than the LEF
+outline's, Liberty pins other than the LEF's, a written SDC without
+``set_units``, and a GDS with a structure defined twice, a cell that differs
+from its source in the kit's or the lane's GDS, or a lane whose tree differs
+from the lane's own GDS.
 
 Kit set-up
 ==========
@@ -545,6 +702,7 @@ it is an estimate:
 * every power figure above, and the static drops that rest on them
 
 The figures above come from the whole sign-off runs of both levels in
-``make signoff`` of a8f342c (release 1.2), which gave SIGNOFF PASS at each
-level with every own check passing. The hand-off views in ``build/handoff``
-are written from these layouts by ``make handoff``.
+``make signoff`` of aa26dea (release 1.3), which gave SIGNOFF PASS at each
+level with every own check passing and the same figures as release 1.2,
+whose layouts it rebuilt byte for byte. The hand-off views in
+``build/handoff`` are written and read back in the same run.

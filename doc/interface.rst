@@ -125,8 +125,10 @@ Ports
      -
      - chains 0 to 7 on ``core_clk``, chain 8 on ``hclk``
 
-``hburst`` and ``hprot`` are not used. ``scan_en`` and ``test_mode`` are low
-in functional operation.
+``haddr[1:0]``, ``htrans[0]``, ``hburst`` and ``hprot`` are not used
+(section Registers). ``scan_en`` and ``test_mode`` are low in functional
+operation. In test, ``test_mode`` is high throughout, and ``scan_en`` is high
+while the chains shift and low for each capture cycle.
 
 PRACH input
 ===========
@@ -330,7 +332,12 @@ Registers
 
 The registers are 32 bits wide on the AHB-Lite slave, with zero wait states.
 Only word transfers (``hsize`` = 2) are served; any other size gets a
-two-cycle ERROR response and has no effect. Unmapped addresses read as zero
+two-cycle ERROR response and has no effect. A word transfer is aligned, so
+``haddr[1:0]`` are not decoded. A transfer is taken when ``hsel``,
+``htrans[1]`` and ``hready`` are high, so NONSEQ and SEQ are served alike
+and ``htrans[0]`` is not used. The slave serves each beat of a burst as a
+single transfer and treats every protection type alike, so ``hburst`` and
+``hprot`` are not used either. Unmapped addresses read as zero
 and ignore writes, with an OKAY response. A write to a read-only register is
 ignored with an OKAY response. ``COMMIT`` and every reserved bit read as
 zero. A read directly behind a write to the same register returns the new

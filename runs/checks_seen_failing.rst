@@ -2,7 +2,7 @@
 Checks seen failing on cases
 ===========================
 
-Both checks of the flow were run on a bad input before they were used.
+Each check below was run on a bad input before it was used.
 
 Withdrawn shape
 ===============
@@ -37,3 +37,29 @@ from its chain. ``scripts/check_floorplan.tcl`` found all four:
 The first fault script turned the memory about its origin, which moved it
 out of the core and past the channel checks. The check now also fails a
 memory that reaches out of the core.
+
+Hand-off views
+==============
+
+``make check-handoff-case`` reads the views of release 1.2, which
+``make handoff`` wrote at 651b7e4 and which are kept in
+``build/handoff-1.2``, through the read-back of release 1.3. It must fail
+each fault that 1.3 fixes, and did (``runs/handoff_views.rst``):
+
+::
+
+   scan_shift_ss.lib is missing: 4 FAIL lines
+   area 21783: 3 FAIL lines
+   area 97183: 3 FAIL lines
+   holds no set_units: 4 FAIL lines
+   C_max drain_data.*difference: 192 FAIL lines
+   C_max prach_ready.*difference: 6 FAIL lines
+   scan_out.*false path: 204 FAIL lines
+   check_views: FAIL, 4543 failures
+   cells with every shape twice: 513 FAIL lines
+
+``scripts/check_gds.py`` also failed small cases written for it (a structure
+defined twice, a doubled cell, a moved shape, a block cell with an extra
+shape, a missing block, an empty cell, a truncated and a missing file), and
+``scripts/read_netlist.tcl`` failed a missing SPEF, a written SDC without
+``set_units``, one in ns and pF, and a SPEF without one loaded net.

@@ -1,595 +1,337 @@
-==================================================
-Hand-off views read as chip integration reads them
-==================================================
+=============================
+Hand-off views of release 1.3
+=============================
 
-The hand-off views of release 1.2 come from the layouts in ``build/pnr`` at
-003c77f, whose final DEFs have the SHA-256 prefixes ``de64d4f9`` for
-``prach_lane`` and ``266f2a1f`` for ``merlin_prach``. ``make handoff``
-(4 threads) wrote them to ``build/handoff``, and each view was then read once
-from there as chip integration would read it. The die is 515.754 um by
-368.28 um and the lane 250.83 um by 149.31 um (538.704 um by 384.75 um and
-224.37 um by 165.24 um in releases 1.0 and 1.1). The RTL and the constraints
-are those of release 1.1. Timing, parasitics and Liberty are the router's,
-not the sign-off extraction's, and no figure below comes from a sign-off run.
-The scripts and their outputs are in ``build/handoff-check``.
+Release 1.3 keeps the layouts of release 1.2 and changes how their views
+are written, how the top's GDS is merged and how both are read back. The
+RTL, the constraints, the floorplan and the layout settings are those of
+1.2, and the final DEFs are byte-identical to 1.2's (SHA-256 prefixes
+``de64d4f9`` for ``prach_lane`` and ``266f2a1f`` for ``merlin_prach``).
+The read-back of the 1.2 views found the faults in the first table.
+Each fault was fixed where the view is written, and ``make check-handoff``
+now reads every view back and fails on each of them. ``make signoff`` runs
+it after the sign-off runs, whose extraction the views are written from.
 
-Constraints by mode
-===================
+The figures below come from ``make handoff`` and ``make check-handoff`` at
+aa26dea, run on the layouts and the sign-off extraction of release 1.2,
+and ``make signoff`` of aa26dea reproduced them line for line
+(``runs/make_signoff.rst``, section Release 1.3).
+The 1.2 figures come from ``make check-handoff-case``, which reads the views
+that ``make handoff`` wrote at 651b7e4 through the same check.
 
-The SDC copies choose their mode from ``SIGNOFF_MODE`` and source
-``/opt/signoff/sdc.tcl``, which places every port budget on the register
-nearest the mean clock arrival. Without that installation the chip cannot
-read them. ``make handoff`` therefore also writes ``LEVEL_func.sdc`` and
-``LEVEL_scan_shift.sdc``. For each of them a router session loads the
-level's ``eco.odb`` and hand-off SPEF at SS, reads the SDC copy in that mode
-with ``::clock_tree_built 1``, propagates the clocks and writes the
-constraints with ``write_sdc``. The target fails when one of the four is
-missing or empty, or holds a ``source`` line. The SDC copies are still
-delivered, since the integration notes describe them.
-
-The SPEF is read before the SDC. Read after it, the reference register is
-chosen on unrouted clock nets, where the lane's mean arrival reads 176.5 ps
-against 262.2 ps, and the register picked there lies 4.8 ps after the routed
-mean.
-
-.. list-table:: Reference registers of the written SDC (both modes)
-   :header-rows: 1
-
-   * - Level
-     - Clock
-     - Register clock pin
-     - Mean arrival at SS
-     - Mean arrival at SS, release 1.0
-   * - ``prach_lane``
-     - ``core_clk``
-     - ``u_engine_0.u_delay16.words[3][1]$_DFF_P_/CLK``
-     - 262.2 ps
-     - 229.4 ps
-   * - ``merlin_prach``
-     - ``core_clk``
-     - ``u_sched.end_carrier[4]$_DFFE_PP_/CLK``
-     - 384.8 ps
-     - 373.6 ps
-   * - ``merlin_prach``
-     - ``hclk``
-     - ``u_regs.root_4_7[1][27]$_SDFFE_PP0P_/CLK``
-     - 187.2 ps
-     - 189.9 ps
-
-Each written SDC was read into a fresh router session of the hand-off
-netlist and SPEF with the SS libraries and LEF, and so was the SDC copy in
-the same mode. Worst slacks and the delays of the ports below (external
-delay, launch clock, arrival, required time and slack) were compared.
-
-.. list-table:: Ports compared
-   :header-rows: 1
-
-   * - Level
-     - Inputs
-     - Outputs
-   * - ``prach_lane``
-     - ``in_valid``, ``in_data[0]``, ``in_addr[0]``, ``cmd_valid``,
-       ``cmd_k[0]``, ``clk_en``, ``rst_n``, ``drain_start``
-     - ``drain_valid``, ``drain_data[0]``, ``stat_done``,
-       ``stat_noise_sum[0]``
-   * - ``merlin_prach``
-     - ``prach_valid``, ``prach_data[0]``, ``prach_first``,
-       ``prach_occasion[0]``, ``report_ready``, ``hsel``, ``haddr[2]``,
-       ``hwdata[0]``, ``hresetn``, ``scan_in[0]``, ``scan_in[8]``
-     - ``prach_ready``, ``report_valid``, ``report_data[0]``,
-       ``report_last``, ``hrdata[0]``, ``hreadyout``, ``irq``
-
-The router adds delay where several inputs of one gate switch together,
-which neither OpenSTA nor the sign-off timer does, and the project's own
-timing checks turn that term off (``tools/README.rst``). The slacks below
-are read without it. None of the 64 figures differs, with the term or
-without it:
-
-.. list-table:: Read back at SS, router
-   :header-rows: 1
-
-   * - Level and mode
-     - Setup WNS
-     - Hold WNS
-     - Figures compared
-     - Differences
-     - Release 1.0, setup and hold WNS
-   * - ``prach_lane`` ``func``
-     - +0.23 ps
-     - +21.84 ps
-     - 13
-     - none
-     - +1.19 ps, +32.50 ps
-   * - ``prach_lane`` ``scan_shift``
-     - +7177.68 ps
-     - +21.84 ps
-     - 13
-     - none
-     - +7176.73 ps, +32.50 ps
-   * - ``merlin_prach`` ``func``
-     - +11.33 ps
-     - +33.24 ps
-     - 19
-     - none
-     - +10.53 ps, +33.08 ps
-   * - ``merlin_prach`` ``scan_shift``
-     - +6806.63 ps
-     - +33.24 ps
-     - 19
-     - none
-     - +6431.82 ps, +33.08 ps
-
-::
-
-   project   merlin_prach func in  prach_valid    launch_clock_network 414.44 input_delay 280.00 arrival 694.44 slack 32.26
-   resolved  merlin_prach func in  prach_valid    launch_clock_network 414.44 input_delay 280.00 arrival 694.44 slack 32.26
-   project   merlin_prach func out report_valid   clock_networks 413.75/355.20 output_delay -380.00 required 663.61 slack 75.51
-   resolved  merlin_prach func out report_valid   clock_networks 413.75/355.20 output_delay -380.00 required 663.61 slack 75.51
-   project   prach_lane func out drain_data[0]    clock_networks 290.60/239.51 output_delay -310.32 required 617.46 slack 86.32
-   resolved  prach_lane func out drain_data[0]    clock_networks 290.60/239.51 output_delay -310.32 required 617.46 slack 86.32
-
-With the joint-input term left on, the lane misses setup in ``func`` by
-16.56 ps in both files, on an adder path of
-``second_engine.u_engine_1.u_stage2.rotate`` under the mode's case analysis.
-The top's ``func`` setup WNS then reads +11.06 ps, and no other compared
-slack moves by more than 6.5 ps. The lane's Liberty, written with the test ports free,
-agrees with the reading without the term (minimum period 689.37 ps).
-
-OpenSTA 3.1.0 (``sta``) reads the written files of both modes without an SDC
-error or warning. Its only warnings concern the kit's Liberty and the fill,
-decap and tap cells, which it takes as black boxes. In ``scan_shift`` it was
-given the sequential Liberty without the clock gates' ``when`` condition, as
-the flat timing check is. With the kit's own files it leaves the registers
-behind the gates untimed once ``scan_en`` is held, and reads the top's setup
-WNS as +8929.78 ps.
-
-.. list-table:: Read back at SS, OpenSTA
-   :header-rows: 1
-
-   * - Level and mode
-     - SDC
-     - Setup WNS
-     - Hold WNS
-     - Reference register taken
-   * - ``prach_lane`` ``func``
-     - written
-     - +0.26 ps
-     - +21.86 ps
-     - as written
-   * - ``prach_lane`` ``func``
-     - copy
-     - +0.26 ps
-     - +21.84 ps
-     - ``u_engine_0.u_delay16.words[13][5]$_DFF_P_/CLK``
-   * - ``prach_lane`` ``scan_shift``
-     - written
-     - +7203.39 ps
-     - +21.86 ps
-     - as written
-   * - ``merlin_prach`` ``func``
-     - written
-     - +11.26 ps
-     - +33.23 ps
-     - as written
-   * - ``merlin_prach`` ``func``
-     - copy
-     - +12.71 ps
-     - +33.23 ps
-     - ``core_clk`` ``u_cdc.take_held[1]$_DFF_P_/CLK``, ``hclk``
-       ``u_regs.offset_0_3[1][10]$_SDFFE_PP0P_/CLK``
-   * - ``merlin_prach`` ``scan_shift``
-     - written
-     - +6805.14 ps
-     - +33.23 ps
-     - as written
-
-There the SDC copies resolve to other registers, because the script
-measures the arrivals its own way where no database is loaded and counts the
-memories' clock pins (in the top also the lanes') among the sinks. Its means
-lie within 0.3 ps of the router's (lane 262.25 ps against 262.22 ps, top
-``core_clk`` 384.54 ps against 384.82 ps), and another register is then the
-nearest. The written files give the same reference in both timers.
-
-The written files are exact at SS only. At TT and FF a session of its own
-would choose another register, and the written one is off that corner's mean
-by the amounts below.
-
-.. list-table:: Reference register against the corner's mean arrival
-   :header-rows: 1
-
-   * - Level, clock
-     - TT
-     - FF
-   * - ``prach_lane``, ``core_clk``
-     - +0.39 ps
-     - +0.86 ps
-   * - ``merlin_prach``, ``core_clk``
-     - +0.31 ps
-     - +0.29 ps
-   * - ``merlin_prach``, ``hclk``
-     - -1.24 ps
-     - -1.78 ps
-
-Note that the timers read an output delay with ``-reference_pin``
-differently. The router captures at the reference register's early arrival
-(355.20 ps on the top's ``core_clk`` at SS) and credits the reconvergence
-pessimism of the launching register's path, while OpenSTA captures at its
-late arrival (414.45 ps) without credit. The gap therefore varies by port
-(``prach_ready`` +92.55 ps against +112.68 ps, ``report_valid`` +75.51 ps
-against +114.90 ps). Inputs agree (``prach_valid`` +32.26 ps against
-+32.09 ps). The files carry no ``set_units``. Their values are in ps and fF,
-as in the kit's Liberty, and the memory derates name their library
-(``fakeram7_256x32/fakeram7_256x32``).
-
-LEF
-===
-
-Both outlines match the integration notes (515.754 um by 368.28 um and
-250.83 um by 149.31 um). The top obstructs M1 to M9 over its outline and
-the lane M1 to M6, and both also cover the threshold-voltage layers. Spans
-below are pin centres.
-
-.. list-table:: Top signal pins
-   :header-rows: 1
-
-   * - Pins
-     - Count
-     - Edge and span
-     - Layers (pins)
-     - Integration notes
-   * - ``prach_*`` inputs and ``prach_ready``
-     - 520
-     - west, y 151.5 to 216.8 um (``prach_ready`` at 183.8 um)
-     - M4 301, M6 219 (``prach_ready`` on M4)
-     - 520, M4 and M6, y 151.5 to 216.8 um
-   * - ``report_*``
-     - 67
-     - east, y 158.8 to 171.7 um
-     - M4 43, M6 24
-     - 67, M4 and M6, y 158.8 to 171.7 um
-   * - AHB-Lite, ``irq``, ``hresetn``
-     - 95
-     - north, x 228.0 to 287.9 um
-     - M5 54, M7 41
-     - 95, M5 and M7
-   * - ``core_clk``, ``hclk``, ``core_rst_n``
-     - 3
-     - north, x 272.0 to 285.0 um
-     - ``core_clk`` M7, ``hclk`` and ``core_rst_n`` M5
-     - 3, ``core_clk`` and ``core_rst_n`` on M7, ``hclk`` on M5
-   * - scan and test
-     - 20
-     - north, x 227.9 to 264.0 um
-     - M5 11, M7 9
-     - 20, M5 and M7
-
-The north pins span x 227.9 to 287.9 um, within 30 um of the die centre as
-the notes give. ``core_rst_n`` is on M5, where the notes put it on M7. The
-top's supply pins are M9 straps of 2.0 um over the die's height, 82 for
-``VDD`` and 83 for ``VSS`` (85 of each in release 1.0).
-
-The lane's 250 functional pins lie on the south edge on M5 (x 180.9 to
-213.7 um, the notes round the east end to 213.6 um) and its 18 test pins on
-the east edge on M4 (y 2.1 to 40.0 um). Its supply pins are 28 M6 straps of
-each rail, 0.288 um wide across the core's 248.67 um. The integration notes
-give 31 straps a rail, the count of the lane of releases 1.0 and 1.1.
-
-Liberty
-=======
-
-Each view has one cell, ``is_macro_cell``, with the same signal pins as its
-LEF (705 and 268). The clock pins are ``core_clk`` and ``hclk`` in the top
-and ``core_clk`` in the lane, at all three corners.
-
-.. list-table:: Clock pins (insertion at 0 ps slew, rising)
-   :header-rows: 1
-
-   * - Clock
-     - SS minimum period
-     - SS insertion
-     - TT insertion
-     - FF insertion
-     - SS minimum period, releases 1.0 and 1.1
-   * - top ``core_clk``
-     - 664.8 ps
-     - 325.8 to 383.5 ps
-     - 246.3 to 291.3 ps
-     - 199.9 to 241.0 ps
-     - 679.1 ps, 675.9 ps
-   * - top ``hclk``
-     - 1070.2 ps
-     - 146.0 to 166.1 ps
-     - 114.1 to 128.1 ps
-     - 95.5 to 106.7 ps
-     - 1133.0 ps, 1155.4 ps
-   * - lane ``core_clk``
-     - 689.4 ps
-     - 223.1 to 274.4 ps
-     - 166.6 to 204.2 ps
-     - 135.1 to 166.3 ps
-     - 688.4 ps, 687.7 ps
-
-The minimum period of ``core_clk`` is its period less the block's worst
-register-to-register setup slack in ``func`` (24.85 ps in the top, 0.23 ps
-in the lane), so it already holds the uncertainty and the derates. The top's
-worst setup slack (+11.33 ps) lies on the input ``report_ready``, which the
-view carries as that port's setup arc.
-
-Twelve top inputs have no arc in any corner: ``scan_en`` and ``test_mode``,
-which ``func`` holds or leaves untimed, and ``haddr[1:0]``, ``hburst[2:0]``,
-``hprot[3:0]`` and ``htrans[0]``, which drive nothing in the netlist.
-
-The setup and hold arcs were read at 0 ps slew, taking the worse of rise and
-fall. The clock-to-output arcs were read by OpenSTA with the view as the one
-instance of a netlist, the clock propagated at 0 ps slew and 4 fF on the
-output, which the timer adds to the pin's own capacitance in the view
-(0.16 fF on most outputs, 22.6 fF on ``hrdata[0]``). The budgets are those
-of the integration notes (section Port budgets), since the design plan gives
-none. A budget B counts from the registers' mean arrival L, measured at SS
-without an input driver (top ``core_clk`` 352.8 ps, ``hclk`` 155.4 ps, lane
-``core_clk`` 243.8 ps). An input's setup arc S fits when S is at most
-T - U - B - L, and a clock-to-output arc C when C is at most T + L - U - B.
-The last column is the block's own slack with the written ``func`` SDC. It
-is smaller, because that SDC launches inputs at the reference register's
-late arrival and captures outputs at its early one, with the input driver on
-the clock port.
-
-.. list-table:: Port arcs against the budgets (T 689.6 ps and U 21 ps on core_clk, 2500 ps and 75 ps on hclk)
-   :header-rows: 1
-
-   * - Port
-     - Arc
-     - SS
-     - TT
-     - FF
-     - Allowed at SS
-     - Margin
-     - Margin, release 1.0
-     - Block slack
-   * - ``prach_valid``
-     - setup, 280 ps
-     - -46.1
-     - -44.0
-     - -41.5
-     - 35.8
-     - 81.9
-     - 79.2
-     - 32.26
-   * - ``prach_data[0]``
-     - setup, 280 ps
-     - -102.3
-     - -98.0
-     - -92.5
-     - 35.8
-     - 138.1
-     - 149.0
-     - 92.37
-   * - ``report_ready``
-     - setup, 380 ps
-     - -120.7
-     - -104.1
-     - -89.5
-     - -64.2
-     - 56.5
-     - 65.4
-     - 11.33
-   * - ``prach_ready``
-     - clock to output, 280 ps
-     - 626.1
-     - 463.9
-     - 370.7
-     - 741.4
-     - 115.4
-     - 143.5
-     - 92.55
-   * - ``report_valid``
-     - clock to output, 380 ps
-     - 528.4
-     - 392.0
-     - 315.3
-     - 641.4
-     - 113.1
-     - 97.4
-     - 75.51
-   * - ``report_data[0]``
-     - clock to output, 380 ps
-     - 510.5
-     - 372.0
-     - 293.4
-     - 641.4
-     - 130.9
-     - 110.6
-     - 94.33
-   * - ``haddr[2]``
-     - setup to ``hclk``, 1.25 ns
-     - -14.7
-     - -17.9
-     - -19.7
-     - 1019.6
-     - 1034.3
-     - 788.6
-     - 974.41
-   * - ``hwdata[0]``
-     - setup to ``hclk``, 1.25 ns
-     - 258.7
-     - 164.4
-     - 112.0
-     - 1019.6
-     - 760.9
-     - 566.3
-     - 710.07
-   * - ``hrdata[0]``
-     - clock to output, 1.25 ns
-     - 645.8
-     - 466.2
-     - 365.9
-     - 1330.4
-     - 684.6
-     - 612.3
-     - 646.87
-   * - lane ``in_valid``
-     - setup, 310.3 ps
-     - -6.4
-     - -16.3
-     - -16.2
-     - 114.5
-     - 120.9
-     - 157.3
-     - 91.65
-   * - lane ``in_data[0]``
-     - setup, 310.3 ps
-     - -102.0
-     - -84.5
-     - -72.3
-     - 114.5
-     - 216.5
-     - 173.1
-     - 186.93
-   * - lane ``drain_start``
-     - setup, 310.3 ps
-     - -22.4
-     - -28.6
-     - -30.2
-     - 114.5
-     - 136.9
-     - 153.2
-     - 98.16
-   * - lane ``drain_valid``
-     - clock to output, 310.3 ps
-     - 512.8
-     - 362.5
-     - 276.6
-     - 602.1
-     - 89.3
-     - 150.6
-     - 60.04
-   * - lane ``drain_data[0]``
-     - clock to output, 310.3 ps
-     - 487.8
-     - 353.9
-     - 277.2
-     - 602.1
-     - 114.3
-     - 121.5
-     - 86.32
-
-Every arc read fits its budget at SS, and the tightest is the setup arc of
-``report_ready`` (56.5 ps). Against the minimum budget of 0, an input's hold
-arc H fits when H is at most L less the 8 ps hold uncertainty. The hold arcs
-of these inputs leave 46.1 ps or more (lane ``drain_start``, whose arc is
-189.7 ps).
-
-Every other arc of both views was then set against its budget at SS in the
-same way, 1,362 arcs in the top and 518 in the lane, with the scan outputs
-and ``core_rst_n`` left out because they have no budget in ``func``. An
-output's early clock-to-output arc meets the minimum budget when it is at
-least L plus the 8 ps hold uncertainty. All fit.
-
-.. list-table:: Least margins over every arc at SS
-   :header-rows: 1
-
-   * - Arc
-     - Port
-     - Arc value
-     - Margin
-   * - input setup
-     - ``report_ready``
-     - -120.7 ps
-     - 56.5 ps
-   * - clock to output
-     - lane ``drain_data[9]``
-     - 515.3 ps
-     - 86.7 ps
-   * - input hold
-     - lane ``in_data[57]``
-     - 194.8 ps
-     - 41.0 ps
-   * - output hold
-     - lane ``stat_noise_sum[38]``
-     - 356.4 ps
-     - 104.6 ps
-
-The setup and hold arcs carry the block's 5% derates, but the
-clock-to-output arcs do not. ``prach_valid`` reads -46.1 ps of setup and
-235.3 ps of hold in the view and in the block's own timing without drivers.
-``prach_ready`` reads 626.1 ps in the view, 656.5 ps in the block and
-625.3 ps with the derates turned off. Chip timing must therefore derate the
-views' delay arcs by 5% as it does its own cells. With that, the smallest
-output margin in the port table is 63.7 ps (lane ``drain_valid``), and over
-every output 61.0 ps (lane ``drain_data[9]``). No output's worst path starts
-at a memory.
-
-Netlist, SPEF and GDS
-=====================
+Faults and fixes
+================
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``prach_lane``
-     - ``merlin_prach``
-   * - netlist
-     - one module, ``prach_lane``: 16 ``fakeram7_256x32``, 2
-       ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
-     - one module, ``merlin_prach``: 4 ``prach_lane``, 16
-       ``fakeram7_256x32``
-   * - SPEF
-     - ``*DESIGN "prach_lane"``, 116,864 nets
-     - ``*DESIGN "merlin_prach"``, 34,049 nets
-   * - SPEF units
-     - ns, pF, ohm, henry
-     - ns, pF, ohm, henry
-   * - GDS top cell
-     - ``prach_lane``, 250.83 x 149.31 um
-     - ``merlin_prach``, 515.754 x 368.28 um, 4 ``prach_lane``
-   * - empty GDS cells
-     - the three memory shapes
-     - the three memory shapes
+     - Fault in 1.2
+     - 1.2
+     - 1.3
+     - Fix
+   * - Liberty, derates
+     - setup and hold arcs derated, clock-to-output and clock-tree arcs not
+     - ``prach_ready`` 626.06 ps in the view, 653.68 ps in the block (SS,
+       0 ps, 4 fF); lane ``drain_valid`` 512.75 against 530.40 ps
+     - 654.49 against 653.68 ps; 531.13 against 530.40 ps; every
+       clock-to-output arc within 0.81 ps
+     - ``scripts/adjust_view.py`` scales the clock-to-output and clock-tree
+       delay tables by 1.05 (late groups) and 0.95 (early groups); every arc
+       then carries the block's derates, and chip timing applies none to the
+       view
+   * - Liberty, area
+     - the cells' area
+     - 97,183.8 um2 (top), 21,783.4 um2 (lane)
+     - 189,941.9 um2, 37,451.4 um2
+     - the same script writes the LEF outline's area
+   * - Liberty, modes
+     - ``func`` only, so scan timing had no arc of the scan ports or
+       ``scan_en``
+     - 3 views a level
+     - 6 views a level, ``LEVEL_MODE_CORNER.lib``
+     - one writer session a mode and corner; in ``scan_shift`` ``scan_en``
+       and ``test_mode`` are left free, so they have arcs
+   * - Liberty, scan outputs
+     - arcs on the scan outputs in ``func``, which the block's false path
+       leaves untimed
+     - 18 groups (top), 16 (lane)
+     - none
+     - removed by ``scripts/adjust_view.py`` in the ``func`` views
+   * - SDC
+     - no ``set_units``
+     - 4 files without
+     - ``set_units -time ps -capacitance fF`` in all 4
+     - ``flow/common/handoff_sdc.tcl`` inserts it after writing
+   * - SDC, lanes
+     - the top's written SDC derated the lane instances as cells
+     - 5% on ``u_lane0`` to ``u_lane3``
+     - 1.0 on them
+     - the lane's hand-off views carry the lane's own derates
+   * - Liberty, SPEF, SDC, extraction
+     - the router's extraction
+     - lane SPEF 97.2 MB (router)
+     - lane SPEF 150.5 MB, top 44.8 MB (sign-off run's, SS, TT and FF
+       identical)
+     - written from ``build/signoff/LEVEL/parasitics``
+   * - untimed inputs
+     - 12 top inputs without an arc and no reason given
+     - ``scan_en``, ``test_mode`` in ``func``; ``haddr[1:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``
+     - the 10 AHB inputs have no arc in either mode; ``scan_en`` and
+       ``test_mode`` have arcs in ``scan_shift``
+     - reasons in the interface specification (section Registers) and the
+       integration notes (section Views, Modes)
+   * - GDS
+     - 261 of the 270 cells that the top shares with the lane's GDS hold
+       every shape twice
+     - 253.51 million placed shapes in the top, 53.36 million under each
+       lane against 28.56 million in the lane's GDS
+     - 138.10 million, 28.56 million under each lane, no cell doubled
+     - ``scripts/merge_gds.py`` fills each standard cell once from the
+       kit's GDS and takes each lane with its whole tree from the lane's
+       GDS; ``scripts/check_gds.py`` reads the result back in the GDS rule
+   * - record
+     - open items named integration-note differences corrected in da782fd
+     - 
+     - this record
+     - written again
 
-Both netlists also hold the fill, decap and tap cells (110,484 in the lane
-and 101,797 in the top), which have no Liberty, so a timer takes them as
-black boxes. No file holds a 256x64 memory. ``make check-withdrawn`` read
-the hand-off netlists, GDS and LEF with the rest of the build:
+Tolerance
+=========
+
+The tolerance was set before any view was compared. A view arc must lie
+within max(2 ps, 0.5% of the block's value) of the block's own arc, because
+the view is a table model that interpolates between index points and
+rounds to 0.01 ps, and the derate scaling is exact where every element of a
+path carries 5%. No port path of either level starts or ends at a memory,
+whose arcs carry 10%.
+
+The first comparison with the budget's driver on the inputs then failed on
+the top's AHB inputs by up to 14.37 ps (``haddr[9]``, hold, SS) and
+13.81 ps (``hwdata[16]``, setup, SS). Their port nets are 21.5 and 23.3 fF
+of mostly wire from the north pins to the fabric registers. The view
+hangs that whole capacitance on the outside driver, while the block's timer
+shields part of it behind the wire's resistance, so the driver's delay
+differs between the two. At 0 ps input slew the same ports agree within
+0.01 ps. Under the driver, an input's tolerance was therefore widened by the
+driver's load-dependent delay into the view pin's capacitance, read from the
+kit's ``BUFx4_ASAP7_75t_L`` table (27.3 ps at 22.1 fF at SS). This is the
+only tolerance that was changed after a comparison. In that first
+comparison the clock ports were also driven by ``BUFx4_ASAP7_75t_L``, which
+moved the top's mean ``core_clk`` arrival by 33 ps; they are ideal in both
+conditions now, as a chip drives them from its own tree.
+
+Read-back of the Liberty views
+==============================
+
+Worst view-against-block difference over every port, in ps, at 0 ps and
+4 fF (a) and under ``BUFx4_ASAP7_75t_L`` with 10 fF (b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - S (a / b)
+     - H (a / b)
+     - C_max (a / b)
+     - C_min (a / b)
+   * - lane ``func`` SS
+     - +0.05 / +0.26
+     - 0.00 / -1.07
+     - +0.76 / +0.77
+     - -0.35 / -0.38
+   * - lane ``func`` TT
+     - +0.04 / +0.46
+     - 0.00 / -0.87
+     - +0.55 / +0.63
+     - -0.33 / -0.27
+   * - lane ``func`` FF
+     - +0.02 / +0.44
+     - +0.01 / -0.75
+     - +0.39 / +0.41
+     - -0.25 / -0.26
+   * - lane ``scan_shift`` SS, TT, FF
+     - +0.05 / +0.46
+     - +0.01 / -1.07
+     - +0.76 / +0.77
+     - -0.35 / -0.38
+   * - top ``func`` SS
+     - 0.00 / +13.81
+     - 0.00 / -14.37
+     - +0.81 / +0.71
+     - -0.44 / -0.63
+   * - top ``func`` TT
+     - +0.01 / +9.61
+     - 0.00 / -10.55
+     - +0.38 / +0.51
+     - -0.32 / -0.42
+   * - top ``func`` FF
+     - -0.01 / +7.14
+     - 0.00 / -7.84
+     - +0.32 / +0.44
+     - -0.24 / -0.29
+   * - top ``scan_shift`` SS, TT, FF
+     - +0.04 / +13.81
+     - 0.00 / -14.37
+     - +0.81 / +0.71
+     - -0.44 / -0.63
+
+The arcs compared are 174 inputs and 83 outputs of the lane in ``func``
+(176 and 91 in ``scan_shift``), and 580 and 102 of the top (583 and 111),
+at each corner and in both conditions. The 8 lane and 9 top scan outputs
+have no arc in ``func``, as the block's false path requires. Least budget
+margins, judged with the smaller of the view's and the block's value, inputs
+under the driver and outputs at 4 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Input setup
+     - Input hold
+     - Clock to output, late
+     - Clock to output, early
+   * - lane ``func``
+     - 119.31 ps (``in_valid``, SS)
+     - 19.23 ps (``in_data[30]``, FF)
+     - 63.70 ps (``drain_data[28]``, SS)
+     - 34.19 ps (``stat_noise_count[2]``, FF)
+   * - lane ``scan_shift``
+     - 7,063.53 ps (``scan_en``, SS)
+     - 19.23 ps (``in_data[30]``, FF)
+     - 7,184.42 ps (``drain_data[28]``, SS)
+     - 31.43 ps (``scan_out[2]``, FF)
+   * - top ``func``
+     - 48.45 ps (``report_ready``, SS)
+     - 29.76 ps (``report_ready``, FF)
+     - 80.02 ps (``report_valid``, SS)
+     - 35.12 ps (``report_data[47]``, FF)
+   * - top ``scan_shift``
+     - 6,373.55 ps (``scan_en``, SS)
+     - 29.76 ps (``report_ready``, FF)
+     - 6,901.25 ps (``hrdata[0]``, SS)
+     - 35.12 ps (``report_data[47]``, FF)
+
+``core_rst_n`` in ``func`` is bounded by the block to one core period
+without a clock, which a timing model cannot hold. The view gives it a
+plain setup arc (-169.34 ps at SS in both view and block), and the block's
+own bound leaves 498.25 ps.
+
+Read-back of the netlists, SPEF and SDC
+=======================================
+
+Each level's netlist, SPEF and written SDC were read in OpenSTA with the
+kit's Liberty and, for the top, the lane's hand-off views, in each mode at
+SS, TT and FF (``scripts/read_netlist.tcl``, 51 s a lane session and 18 s a
+top session). Every SDC read without an error or a warning, every loaded net
+had parasitics, and no endpoint was unconstrained beyond the 33 of the top
+in ``func`` that start at the lanes' scan outputs or at ``core_rst_n``.
+Against the sign-off runs:
+
+.. list-table:: Worst slack, read-back against sign-off (ps)
+   :header-rows: 1
+
+   * - Level, mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - FF setup
+     - FF hold
+   * - lane ``func``
+     - 4.60 (0.00)
+     - 21.86 (+0.99)
+     - 161.49 (-0.52)
+     - 204.79 (-1.22)
+     - 5.34 (0.00)
+   * - lane ``scan_shift``
+     - 7,205.68 (-0.91)
+     - 21.86 (+0.99)
+     - 7,282.21 (-0.52)
+     - 7,325.51 (-1.22)
+     - 5.34 (0.00)
+   * - top ``func``
+     - 15.60 (-2.00)
+     - 32.61 (0.00)
+     - 99.43 (-0.36)
+     - 140.05 (-0.21)
+     - 11.21 (-1.09)
+   * - top ``scan_shift``
+     - 6,826.53 (-1.98)
+     - 32.61 (0.00)
+     - 7,031.89 (-0.34)
+     - 7,144.48 (-0.20)
+     - 11.21 (-1.09)
+
+Every difference lies on a port path. The sign-off run resolves each port
+budget against the register nearest the mean clock arrival at each corner,
+while the written SDC names one register chosen at SS: the top's worst
+setup path, ``report_ready`` into ``u_reports.fill[1]``, is launched at
+418.12 ps in the read-back and 416.1 ps in the sign-off run. None lies at
+a lane boundary.
+
+GDS
+===
 
 ::
 
-   check_withdrawn: PASS, 33 files hold no fakeram_256x64
+   build/handoff/merlin_prach/merlin_prach.gds: 297 structures, 1322009 shapes stored, 138104869 shapes placed (138.10 M) under merlin_prach
+   538 cells compared with their source GDS, 0 differ, 0 hold every shape twice
+   block prach_lane u_lane0: 28559383 shapes (28.56 M), build/handoff/prach_lane/prach_lane.gds 28559383 (28.56 M)
+   check_gds: PASS
 
-Open items for integration
-==========================
+The same check on the 1.2 top read 253,510,979 placed shapes, 53,356,342
+under each lane, and failed 261 cells that hold every shape twice. The 261
+are 252 standard cells and 9 via cells that both the top's DEF and the
+lane's GDS define. The new top GDS was judged by the sign-off command's
+decks on its own before the whole run (``--only drc,lvs -j 4``): LVS passed
+(7 of 7 items, 0 shorts, 0 of 34,067 nets open) and DRC passed (3 of 3
+items, 0 violations, 2,637 s; 416,833 markers in the 15 rules that the
+kit's own blocks also break, which the command does not judge). The memories
+are placed but not defined in either file, as before, since the kit has no
+layout of them.
 
-* The integration notes differ from the views in three places. They give
-  the lane 31 M6 supply straps a rail (Layers table and section Grid
-  design), but the lane has 28. They put ``core_rst_n`` on M7, but it is on
-  M5. Their last paragraph says the hand-off views are written from the
-  layouts of release 1.1, but these come from the release 1.2 layouts
-  named above.
-* The views' clock-to-output arcs are underated, as described above.
-* Twelve top inputs have no arc in the views (section Liberty), so chip
-  timing leaves them untimed.
-* The Liberty area is the cell area (97,184 um2 for the top, 21,783 um2
-  for the lane), not the outline (189,942 um2 and 37,451 um2).
-* In the top's GDS, 261 of the 270 cells that it shares with the lane's GDS
-  hold every shape twice, because the lane's GDS is merged over the kit's
-  cell GDS. The other nine (the lane's own cell, five via cells and the
-  three memory shapes) are identical. No geometry differs, but the lane's
-  hierarchy holds 53.4 million shapes against 28.6 million in its own GDS.
-* Read in the router with its joint-input term on, the lane's ``func``
-  setup WNS is -16.56 ps. A chip that times the lane in that router must
-  turn the term off, as the project's own checks do.
+Seen failing
+============
 
-Not checked: the written SDC at TT and FF beyond the offsets above, the port
-arcs against their budgets at TT and FF, and the Liberty arcs at other slews
-and loads. No DRC, LVS or sign-off timing was run on these views, and the
-figures that rest on the memories' typical-only views are estimates.
+``make check-handoff-case`` reads the 1.2 views through the same check and
+must fail each fault:
 
-Views of release 1.1
-====================
+::
 
-The views of release 1.1 were written at cb0b8e1 from the layouts of that
-commit, and only their outlines, pins, minimum periods and reference
-registers were read. Their minimum periods stand in the clock pin table
-above, and their outlines and pins were those of release 1.0. The port
-arcs, the read-back in a fresh session and the OpenSTA reading were not
-repeated on them, so the release 1.0 columns above are the comparison for
-those figures.
+   scan_shift_ss.lib is missing: 4 FAIL lines
+   area 21783: 3 FAIL lines
+   area 97183: 3 FAIL lines
+   holds no set_units: 4 FAIL lines
+   C_max drain_data.*difference: 192 FAIL lines
+   C_max prach_ready.*difference: 6 FAIL lines
+   scan_out.*false path: 204 FAIL lines
+   check_views: FAIL, 4543 failures
+   cells with every shape twice: 513 FAIL lines
+
+``scripts/read_netlist.tcl`` failed a missing SPEF (exit 2), a written SDC
+without ``set_units`` and one with ``set_units -time ns -capacitance pF``
+(exit 1), and a SPEF without one loaded net. ``scripts/check_gds.py`` failed
+a structure defined twice in the stream, a doubled cell, a moved shape, a
+block cell of other contents than its own GDS, a missing block, an empty
+cell and a truncated file. ``scripts/merge_gds.py`` stopped on a lane GDS
+whose cell of a kit name had other contents, on a missing block and on an
+unreadable file.
+
+Not checked
+===========
+
+* The minimum-period and pulse-width figures of the views, and the clock
+  pin's insertion arcs other than through the clock-to-output arcs. The
+  scaling of the clock-tree arcs was checked once against the lane's own
+  register arrivals at SS (223.88 ps and 275.43 ps underated, 212.69 ps and
+  289.20 ps derated, against 212.69 ps and 289.14 ps in the view).
+* Input slews and loads other than the two conditions, and any timer other
+  than OpenSTA and the router.
+* OpenSTA reads SDC numbers in the units of the first Liberty it loads and
+  only warns where ``set_units`` differs, so the units line serves timers
+  that honour it; none was at hand.
+* The LEF pin positions and layers were read in release 1.2 and the layouts
+  have not changed; they were not read again.
+* The budgets in ``scripts/check_views.py`` are copied from the integration
+  notes by hand.

@@ -298,3 +298,32 @@ no check reads::
 
 The lane's release run took 1,607 s and the top's 2,490 s, and both passed
 the lock and record checks (record 22 of 22 at the top).
+
+Release 1.3 (aa26dea)
+=====================
+
+Release 1.3 changes the hand-off views, the GDS merge and their read-back
+(``runs/handoff_views.rst``), and ``make signoff`` now writes the views from
+the sign-off runs' extraction and reads them back after the runs. The
+command ran once in a fresh clone of aa26dea and took 5,124 s (85 minutes).
+The rebuilt final DEFs, netlists and the lane's views are byte for byte
+those of release 1.2 (SHA-256 ``de64d4f9...`` and ``266f2a1f...``), and both
+GDS files are byte for byte those that the same rule writes in the working
+checkout::
+
+   prach_lane: SIGNOFF PASS prach_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   merlin_prach: SIGNOFF PASS merlin_prach: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   check_views: PASS, 0 failures
+   netlist_summary: PASS
+   check_gds: PASS
+   check_withdrawn: PASS, 28 files hold no fakeram_256x64
+   make signoff: PASS
+
+Every own check passed with nothing listed, and the 38 figures that the
+runs recorded are those of release 1.2, so ``runs/signoff.csv`` came out
+unchanged; every figure of the 1.2 table above stands. The top's DRC and
+LVS now judge the GDS with each cell once: DRC passed (3 of 3 items, 1,983 s,
+on 385 of 1,924 windows; 416,833 markers in the 15 rules that stock blocks
+break too, which the command does not judge) and LVS passed (7 of 7 items). The hand-off read-back matched the
+one recorded in ``runs/handoff_views.rst`` line for line. The withdrawn-shape
+check read 22 files before the hand-off and 28 after it.
