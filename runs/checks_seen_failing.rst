@@ -42,8 +42,9 @@ Hand-off views
 ==============
 
 ``make check-handoff-case`` reads the views of release 1.2, which
-``make handoff`` wrote at 651b7e4 and which are kept in
-``build/handoff-1.2``, through the read-back of release 1.3. It must fail
+``make handoff`` wrote from the 1.2 layouts with the scripts of 651b7e4 and
+which are kept in ``build/handoff-1.2``, through the read-back of release
+1.3. It must fail
 each fault that 1.3 fixes, and did (``runs/handoff_views.rst``):
 
 ::

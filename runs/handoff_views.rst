@@ -17,7 +17,9 @@ aa26dea, run on the layouts and the sign-off extraction of release 1.2,
 and ``make signoff`` of aa26dea reproduced them line for line
 (``runs/make_signoff.rst``, section Release 1.3).
 The 1.2 figures come from ``make check-handoff-case``, which reads the views
-that ``make handoff`` wrote at 651b7e4 through the same check.
+of release 1.2 through the same check. ``make handoff`` wrote them from the
+1.2 layouts with the scripts of 651b7e4 (the only later change before that
+commit was a comment).
 
 Faults and fixes
 ================
