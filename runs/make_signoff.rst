@@ -327,3 +327,15 @@ on 385 of 1,924 windows; 416,833 markers in the 15 rules that stock blocks
 break too, which the command does not judge) and LVS passed (7 of 7 items). The hand-off read-back matched the
 one recorded in ``runs/handoff_views.rst`` line for line. The withdrawn-shape
 check read 22 files before the hand-off and 28 after it.
+
+The release runs (``signoff run --release -j 8``) followed in the working
+checkout at c3bc89f, which adds this run's records to aa26dea, the lane's
+first and then the top's, on layouts and GDS files byte for byte those
+above. The working tree also held the README of the next commit, which no
+check reads::
+
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The lane's release run took 1,702 s and the top's 2,128 s, and both passed
+the lock and record checks (record 22 of 22 at the top).

@@ -63,3 +63,5 @@ die_area_recovery,merlin_prach,top RTL on the new lane views; no rows beside the
 die_area_recovery,merlin_prach,as above with spine M5 straps ending 0.5 um short of the lanes (taken),eco,10.9,0.0,13.0,0,0,4616
 die_area_recovery,prach_lane,layout of 848d5da (timing-only sign-off run),sign-off SS/FF extracted,4.6,0.0,5.3,0,0,15360
 die_area_recovery,merlin_prach,layout of 848d5da (timing-only sign-off run),sign-off SS/FF extracted,17.6,0.0,12.3,0,0,4616
+make_signoff,prach_lane,clean checkout of aa26dea (release 1.3; layout of 1.2),sign-off SS/FF extracted,4.6,0.0,5.3,0,0,15271
+make_signoff,merlin_prach,clean checkout of aa26dea (release 1.3; layout of 1.2),sign-off SS/FF extracted,17.6,0.0,12.3,0,0,4547
