@@ -1,6 +1,6 @@
-===========================
+============================
 Checks seen failing on cases
-===========================
+============================
 
 Each check below was run on a bad input before it was used.
 
