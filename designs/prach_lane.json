@@ -40,6 +40,7 @@
     "files": [
       "rtl/sync_2ff.v",
       "rtl/reset_sync.v",
+      "rtl/metal_tie.v",
       "rtl/ahb_regs.v",
       "rtl/cfg_cdc.v",
       "rtl/prach_ingress.v",
@@ -54,6 +55,8 @@
       "sim/models/fakeregfile_128x64.v",
       "sim/models/fakeregfile_64x64.v",
       "sim/models/ICGx1_ASAP7_75t_L.v",
+      "sim/models/TIEHIx1_ASAP7_75t_L.v",
+      "sim/models/TIELOx1_ASAP7_75t_L.v",
       "tb/merlin_prach_tb.sv"
     ],
     "inc": [],

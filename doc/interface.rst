@@ -343,6 +343,10 @@ ignored with an OKAY response. ``COMMIT`` and every reserved bit read as
 zero. A read directly behind a write to the same register returns the new
 value.
 
+``REVISION`` gives the revision of the layout's metal layers. It is 0 in
+release 1.4 and is raised by each change that is made in the metal and via
+layers alone, on the same base layers.
+
 .. list-table::
    :header-rows: 1
 
@@ -383,6 +387,11 @@ value.
      - 0
      - bits 7:0, 15:8: repetitions ended for carrier 0, 1; bits 23:16:
        ``REJECTED``, occasions rejected; all modulo 256, since core reset
+   * - 0x018
+     - ``REVISION``
+     - RO
+     - 0
+     - bits 7:0: metal revision; bits 31:8: zero
    * - 0x100 + 0x40·c
      - ``CONFIG``
      - RW

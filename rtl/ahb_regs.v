@@ -29,6 +29,9 @@ module ahb_regs (
   localparam [2:0] INDEX_IRQ_STATUS = 3'd3;
   localparam [2:0] INDEX_IRQ_ENABLE = 3'd4;
   localparam [2:0] INDEX_COUNTS = 3'd5;
+  localparam [2:0] INDEX_REVISION = 3'd6;
+
+  localparam [7:0] METAL_REVISION = 8'd0;
 
   localparam [2:0] INDEX_CONFIG = 3'd0;
   localparam [2:0] INDEX_THRESHOLD = 3'd1;
@@ -182,6 +185,20 @@ module ahb_regs (
 
   assign irq = |(irq_status & irq_enable);
 
+  // metal revision, one tie cell a bit
+  wire [7:0] revision;
+
+  genvar b;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : revision_bit
+      metal_tie #(
+        .VALUE (METAL_REVISION[b])
+      ) u_tie (
+        .value (revision[b])
+      );
+    end
+  endgenerate
+
   // read data
   wire [1:0] busy_read = status_valid ? busy : 2'b11;
 
@@ -194,6 +211,7 @@ module ahb_regs (
         INDEX_IRQ_STATUS: read_value = {29'd0, irq_status};
         INDEX_IRQ_ENABLE: read_value = {29'd0, irq_enable};
         INDEX_COUNTS: read_value = {8'd0, counts};
+        INDEX_REVISION: read_value = {24'd0, revision};
         default: read_value = 32'd0;
       endcase
     end else if (data_carrier_space) begin
