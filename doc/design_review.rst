@@ -11,7 +11,11 @@ marked fixed. The core reset's third register stage, added after the RTL
 freeze, was reviewed the same way from the requirements, the plan and the
 change alone (rows C1 to C4). The outline of release 1.2, which derives the
 die from the spine row, was reviewed the same way from the requirements and
-the plan alone (rows D1 to D8).
+the plan alone (rows D1 to D8). The spare cells and the metal-only change
+of releases 1.4 and 1.5 were reviewed from the requirements, the plan, the
+register file, the flow's stage scripts and the sign-off configuration
+(rows E1 to E4). Lane utilization with the spares, the register decode and
+the ``hclk`` budget of the error path were recomputed and found right.
 
 Bench runs are named by their plusargs (``test=NAME``); cases are the
 generated test cases of the same name.
@@ -304,3 +308,50 @@ generated test cases of the same name.
        derivation. The routed lane's utilization is measured, not
        estimated, at sign-off, and the release record gives its ratio.
      - ``make check-lane-floorplan`` on the routed lane (``make signoff``)
+   * - E1
+     - ECO sources changed in place. With the 1.5 RTL, testbench and model
+       edited in the tree, the synthesis netlist that is both the
+       floorplan's input and the sign-off's synthesized netlist becomes
+       1.5's. The 1.4 top rebuilt under the ECO is then 1.5 placed again,
+       the patch has nothing to rewire, the frozen check compares the new
+       layout with itself, and 1.4's own sign-off runs the changed
+       testbench against 1.4's behaviour and fails.
+     - high
+     - The RTL, testbench, model and scripts of 1.4 stay. The 1.5 changes
+       are patches in ``eco/`` that make applies to a copy, which is
+       synthesized to its own netlist. That netlist and the copy's
+       testbench are the ECO configuration's synthesized netlist and bench.
+     - ``make signoff`` judges 1.4's top and the ECO's top side by side
+       (frozen against 1.4's final database, equivalence against the
+       copy's netlist)
+   * - E2
+     - Wrong start database. The signed-off DEF and GDS come from the timing
+       ECO stage after routing, which repairs, resizes, swaps threshold
+       voltages, places and fills. A patch inside that stage adds and moves
+       cells, so the base layers change. A patch on the routed database
+       before it loses 1.4's repairs, and the 1.5 base then differs from
+       1.4's masks while a frozen check started from the same database
+       cannot see it.
+     - high
+     - The start and the frozen check's start are 1.4's final database. The
+       patch is a stage of its own after it, in its own build folder, that
+       only reconnects spare pins and routes the touched nets again, with
+       no repair, placement, threshold-voltage swap or filler removal.
+     - frozen in the ECO's sign-off (base layers, pins, outline, ports) and
+       its figures cells_added, cells_moved and nets_rerouted in the
+       record
+   * - E3
+     - Spare flops outside the scan chains. The floorplan check fails on
+       any flop that is not on a chain, so some 60 spare flops a level fail
+       it. Creating them after the checked placement would only hide them.
+     - medium
+     - Spare flops are scan flops, created before the first placement and
+       stitched into their own domain's chains with the other flops.
+     - ``make check-floorplan`` in CI, unchanged; ``make scan-shift``
+       through every chain at the new lengths; ``make check-spares``
+   * - E4
+     - No mux cell. The installed ASAP7 libraries have no 2:1 mux, so the
+       cluster mix could not be built as written.
+     - low
+     - The mix holds AO22 and OA22 (a mux is an AO22 with an inverter).
+     - the spare count by type per level in ``make check-spares``

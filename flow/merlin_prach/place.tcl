@@ -4,6 +4,32 @@ load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
+# spare cells
+# Most clusters clock their flops from core_clk. The ones nearest the AHB
+# pins, beside the register file, take hclk, and the revision field's tie
+# cells stand beside the nearest of them.
+source flow/common/spares.tcl
+set segments [free_row_segments]
+lassign [row_occupancy $segments] occupancy free
+set centres [spare_centres $segments $spare_pitch]
+set pin [[lindex [[[ord::get_db_block] findBTerm hclk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set by_distance [lsort -real -index 0 [lmap centre $centres { list [expr {hypot([lindex $centre 0] - $pin_x, [lindex $centre 1] - $pin_y)}] $centre }]]
+set fabric_centres [lmap entry [lrange $by_distance 0 [expr {$fabric_clusters - 1}]] { lindex $entry 1 }]
+set index 0
+foreach centre $centres {
+  lassign $centre x y
+  set clock [port_net [expr {$centre in $fabric_centres ? "hclk" : "core_clk"}]]
+  insert_spare_cluster $index $x $y $clock [port_net scan_en] occupancy $free
+  incr index
+}
+lassign [lindex $fabric_centres 0] x y
+set ties [place_revision_ties {^u_regs\.revision_bit\\?\[(\d+)\\?\]\.u_tie\.(?:low|high)\.u_tie$} $x [expr {$y - [dbu_of 4.0]}] occupancy $free]
+if {$ties != 8} { error "spares: $ties revision tie cells, 8 expected" }
+global_connect
+report_spares $pnr_dir/spares.txt
+
 # first placement, for the scan order
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 

@@ -29,6 +29,10 @@ set north_pin_span 60.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# spares
+set spare_pitch 34.0
+set fabric_clusters 2
+
 # scan
 set core_chains 8
 set fabric_chain 8

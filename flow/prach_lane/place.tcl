@@ -5,6 +5,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M5 clock wires have about a third of the resistance the platform assumes
 set_wire_rc -clock -layer M5
 
+# spare cells
+# Clusters cover the rows below the memory row and beside it. Their flops
+# take the lane's gated clock, which every lane register but the port
+# registers of the clock enable and reset runs on.
+source flow/common/spares.tcl
+set segments [free_row_segments]
+lassign [row_occupancy $segments] occupancy free
+set lane_clock [[[[ord::get_db_block] findInst u_ctrl.u_lane_gate.u_icg] findITerm GCLK] getNet]
+set index 0
+foreach centre [spare_centres $segments $spare_pitch] {
+  lassign $centre x y
+  insert_spare_cluster $index $x $y $lane_clock [port_net scan_en] occupancy $free
+  incr index
+}
+global_connect
+report_spares $pnr_dir/spares.txt
+
 # first placement, for the scan order
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 set inputs [lmap index [chain_indexes] { format {scan_in[%d]} $index }]

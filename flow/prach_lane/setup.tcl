@@ -29,6 +29,9 @@ set pin_span_east 40.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# spares
+set spare_pitch 34.0
+
 # scan
 set scan_chains 8
 
