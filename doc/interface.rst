@@ -464,6 +464,33 @@ a status arrival both take effect; a W1C clear wins over a new setting of
 the same bit only if they fall in different cycles (a set in the same cycle
 wins).
 
+Release 1.5
+-----------
+
+Release 1.5 changes the register file of release 1.4 in two ways, both made
+in the metal and via layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Release 1.4
+     - Release 1.5
+   * - word transfer to an unmapped address (0x01C to 0x0FC, 0x118 to
+       0x13C, 0x158 to 0xFFC)
+     - OKAY; a read returns zero, a write is ignored
+     - two-cycle ERROR response, as for a transfer that is not a word; no
+       effect
+   * - read of ``REVISION``
+     - 0
+     - 1
+
+Mapped addresses are 0x000 to 0x018 and 0x100 to 0x114 and 0x140 to 0x154.
+Everything else in this section holds for both releases, including the
+ERROR response to a write to a carrier's registers while its commit is
+pending. As in release 1.4, the transfer directly behind an ERROR response
+is served normally.
+
 Resets
 ======
 

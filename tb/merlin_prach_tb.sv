@@ -20,10 +20,14 @@ module merlin_prach_tb;
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h00C;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h010;
   localparam logic [11:0] COUNTS_ADDR     = 12'h014;
+  localparam logic [11:0] REVISION_ADDR   = 12'h018;
 
   localparam logic [31:0] ID_VALUE     = 32'h4D505243;
   localparam logic [31:0] STATUS_RESET = 32'h00000003;
   localparam logic [31:0] STATUS_IDLE  = 32'h00000010;
+
+  // metal revision of the layout this bench is for
+  localparam logic [31:0] REVISION_VALUE = 32'h00000000;
 
   // carrier registers, in address order from 0x100 + 0x40 * carrier
   localparam int CONFIG_REG     = 0;
@@ -1120,7 +1124,7 @@ module merlin_prach_tb;
     logic [31:0] data;
     logic [31:0] status;
     logic        error;
-    logic [11:0] unmapped [12];
+    logic [11:0] unmapped [14];
     logic [2:0]  sizes [4];
     int first_accept;
     int last_accept;
@@ -1141,6 +1145,7 @@ module merlin_prach_tb;
     expect_read(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS reset value");
     expect_read(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE reset value");
     expect_read(COUNTS_ADDR, 32'h0, "COUNTS reset value");
+    expect_read(REVISION_ADDR, REVISION_VALUE, "REVISION reset value");
     expect_shadow("carrier register reset value");
     if (irq_seen !== 1'b0)
       fail("irq high after reset");
@@ -1183,13 +1188,22 @@ module merlin_prach_tb;
     ahb_write_word(ID_ADDR, ~ID_VALUE);
     ahb_write_word(STATUS_ADDR, 32'hFFFFFFFF);
     ahb_write_word(COUNTS_ADDR, 32'hFFFFFFFF);
+    ahb_write_word(REVISION_ADDR, ~REVISION_VALUE);
     expect_read(ID_ADDR, ID_VALUE, "ID after a write");
     expect_read(STATUS_ADDR, STATUS_IDLE, "STATUS after a write");
     expect_read(COUNTS_ADDR, 32'h0, "COUNTS after a write");
+    expect_read(REVISION_ADDR, REVISION_VALUE, "REVISION after a write");
+    ahb_count = 0;
+    ahb_queue(1'b1, REVISION_ADDR, ~REVISION_VALUE);
+    ahb_queue(1'b0, REVISION_ADDR, 32'h0);
+    ahb_run();
+    if (ahb_error[0] !== 1'b0 || ahb_error[1] !== 1'b0 || ahb_rdata[1] !== REVISION_VALUE)
+      fail($sformatf("REVISION read right behind a write to it: %h, responses %b %b", ahb_rdata[1], ahb_error[0],
+                     ahb_error[1]));
 
     // unmapped addresses, some of them one address bit away from a register
-    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h118, 12'h13C, 12'h158, 12'h17C, 12'h180, 12'h1C0, 12'h200,
-                 12'h900, 12'hFFC};
+    unmapped = '{12'h01C, 12'h020, 12'h038, 12'h0FC, 12'h118, 12'h13C, 12'h158, 12'h17C, 12'h180, 12'h1C0,
+                 12'h200, 12'h818, 12'h900, 12'hFFC};
     foreach (unmapped[i])
       ahb_write_word(unmapped[i], 32'hFFFFFFFF);
     foreach (unmapped[i])
@@ -1198,6 +1212,7 @@ module merlin_prach_tb;
     expect_read(IRQ_ENABLE_ADDR, 32'h6, "IRQ_ENABLE after writes to unmapped addresses");
     expect_read(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after writes to unmapped addresses");
     expect_read(STATUS_ADDR, STATUS_IDLE, "STATUS after writes to unmapped addresses");
+    expect_read(REVISION_ADDR, REVISION_VALUE, "REVISION after writes to unmapped addresses");
 
     // other sizes are refused
     sizes = '{3'd0, 3'd1, 3'd3, 3'd4};
@@ -1349,6 +1364,7 @@ module merlin_prach_tb;
     wait_settled("after core_rst_n alone");
     expect_read(STATUS_ADDR, STATUS_IDLE, "STATUS after core_rst_n alone");
     expect_read(COUNTS_ADDR, 32'h0, "COUNTS after core_rst_n alone");
+    expect_read(REVISION_ADDR, REVISION_VALUE, "REVISION after core_rst_n alone");
 
     // a write and a read in the first hclk cycle after hresetn rises
     fabric_reset_pulse(1);
@@ -1364,9 +1380,12 @@ module merlin_prach_tb;
     ahb_count = 0;
     ahb_queue(1'b0, STATUS_ADDR, 32'h0);
     ahb_queue(1'b0, ID_ADDR, 32'h0);
+    ahb_queue(1'b0, REVISION_ADDR, 32'h0);
     ahb_run();
     if (ahb_rdata[0] !== STATUS_RESET || ahb_rdata[1] !== ID_VALUE)
       fail($sformatf("reads right after hresetn rose: STATUS %h ID %h", ahb_rdata[0], ahb_rdata[1]));
+    if (ahb_error[2] !== 1'b0 || ahb_rdata[2] !== REVISION_VALUE)
+      fail($sformatf("REVISION right after hresetn rose: %h, response %b", ahb_rdata[2], ahb_error[2]));
     expect_read(IRQ_ENABLE_ADDR, 32'h0, "IRQ_ENABLE after hresetn alone");
     expect_read(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after hresetn alone");
     if (irq_seen !== 1'b0)
