@@ -20,3 +20,9 @@ equiv-$(1)-layout: build/pnr/$(1)/final.v
 	$$(call equiv_env,$(1)) bash tools/equiv.sh $(1) layout $$<
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# the metal ECO's layout against the patched copy's RTL
+.PHONY: equiv-merlin_prach-metal-eco
+equiv-merlin_prach-metal-eco: build/eco/pnr/merlin_prach/final.v build/eco/synth/merlin_prach/merlin_prach.v
+	$(call equiv_env,merlin_prach) SOURCES="$(ECO_RTL)" EQUIV_HINTS=build/eco/synth/merlin_prach/hints \
+	  bash tools/equiv.sh merlin_prach metal-eco $<

@@ -1,6 +1,6 @@
 #!/bin/bash
-# tools/equiv.sh LEVEL KIND NETLIST: KIND is synth or layout; BLACKBOXES, LIBS,
-# SOURCES and EQUIV_WALL_S come from make
+# tools/equiv.sh LEVEL KIND NETLIST: KIND is synth, layout or metal-eco; BLACKBOXES, LIBS,
+# SOURCES, EQUIV_WALL_S and EQUIV_HINTS (optional) come from make
 set -euo pipefail
 level=$1
 kind=$2
@@ -9,7 +9,7 @@ netlist=$3
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so the job runs in the real folder with its inputs one below.
 job=$(realpath -m build/equiv/$level/$kind)
-hints=$(realpath build/synth/$level/hints)
+hints=$(realpath "${EQUIV_HINTS:-build/synth/$level/hints}")
 rm -rf "$job"
 mkdir -p "$job/in"
 
@@ -19,10 +19,10 @@ for box in $BLACKBOXES; do boxes+=(--blackbox "$box"); done
 libs=()
 for lib in $LIBS; do libs+=(--lib "$(realpath "$lib")"); done
 reference=()
-if [ "$kind" = layout ]; then reference=(--remove-port scan_out); fi
+if [ "$kind" != synth ]; then reference=(--remove-port scan_out); fi
 gatesyn ref --top "$level" "${libs[@]}" "${boxes[@]}" "${reference[@]}" \
   -o "$job/in/ref.v" --findings "$job/in/findings.txt" $SOURCES > "$job/ref.log" 2>&1
-if [ "$kind" = layout ]; then
+if [ "$kind" != synth ]; then
   python3 tools/equiv_netlist.py "$netlist" "$job/in/net.v" --port scan_out
 else
   cp "$netlist" "$job/in/net.v"
@@ -44,7 +44,7 @@ if [ "$level" = merlin_prach ]; then clocks="'core_clk', 'hclk'"; fi
   echo "clock_gates: as_enables"
   echo "clock: [$clocks]"
   echo "control_rule: off"
-  if [ "$kind" = layout ]; then echo "constants: {scan_en: 0}"; fi
+  if [ "$kind" != synth ]; then echo "constants: {scan_en: 0}"; fi
   echo "hints: ['$hints']"
   echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
   echo "report_json: 'report.json'"
