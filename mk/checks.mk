@@ -83,7 +83,7 @@ POWER_PLUSARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 # activity slows the simulator most on the four lanes.
 POWER_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODEL) $(MEMORY_MODELS)
 POWER_TOP_FILES = $(POWER_MODELS) $(call design_files,prach_lane) $(GATE_TOP_NETLIST)
-POWER_LANE_FILES = $(POWER_MODELS) $(GATE_LANE_NETLIST) $(filter-out rtl/prach_lane.v,$(BENCH_RTL))
+POWER_LANE_FILES = $(POWER_MODELS) $(GATE_LANE_NETLIST) $(filter-out %rtl/prach_lane.v,$(BENCH_RTL))
 
 # level, window, files, plusargs, start of the window in ps
 power_run = timeout $(POWER_TIMEOUT) $(call sim_gate_run,activity_window_tb,$(3) $(POWER_BENCH_FILES),$(POWER_PLUSARGS) $(4)) \

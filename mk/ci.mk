@@ -5,7 +5,7 @@ CI_OUT := build/signoff-ci
 
 # The function checks (4 threads) run beside the layout flow (8 threads), and
 # the checks of the routed layouts side by side after it.
-ci: kit model xcheck
+ci: kit model xcheck eco-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-layout: ci-flow
@@ -20,6 +20,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	signoff run signoff/prach_lane.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/prach_lane.function
 	signoff run signoff/merlin_prach.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/merlin_prach.function
+	signoff run signoff/merlin_prach_eco.toml --only $(CI_ECO_CHECKS) -j 4 --out $(CI_OUT)/merlin_prach_eco.function
+
+# release 1.5: the patched copy's design and bench
+CI_ECO_CHECKS ?= lock,design,bench
 
 # full-size flow of both levels through detailed routing, the lane's views
 # between them
@@ -29,18 +33,21 @@ ci-flow: synth
 	$(MAKE) prach_lane-abstract
 	$(MAKE) $(addprefix merlin_prach-,$(PNR_STAGES))
 	$(MAKE) build/pnr/merlin_prach/final.gds
+	$(MAKE) merlin_prach-metal-eco
+	$(MAKE) $(METAL_ECO_DIR)/final.gds
 
 ci-early:
 	signoff run signoff/prach_lane.toml --early build/pnr/prach_lane/place.def -j 4 --out $(CI_OUT)/prach_lane.early
 	signoff run signoff/merlin_prach.toml --early build/pnr/merlin_prach/place.def -j 4 --out $(CI_OUT)/merlin_prach.early
 
-ci-equiv: $(foreach level,$(LEVELS),equiv-$(level)-layout)
+ci-equiv: $(foreach level,$(LEVELS),equiv-$(level)-layout) equiv-merlin_prach-metal-eco
 
-ci-checks: check-withdrawn check-floorplan check-flow scan-shift latency-compare
+ci-checks: check-withdrawn check-floorplan check-spares check-flow scan-shift latency-compare
 
 .PHONY: check-flow check-flow-case
 check-flow:
 	$(PYTHON_EXE) scripts/check_flow.py build/pnr $(LEVELS)
+	$(PYTHON_EXE) scripts/check_flow.py $(dir $(METAL_ECO_DIR)) merlin_prach
 
 # a stage log with a setup miss that nothing lists must fail the check
 check-flow-case:

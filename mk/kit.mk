@@ -13,7 +13,9 @@ $(KIT_STAMP): scripts/kit_setup.sh
 
 # every netlist and GDS that the build has written so far
 WITHDRAWN_SCAN ?= $(wildcard build/synth/*/*.v build/pnr/*/*.def build/pnr/*/*.gds build/pnr/*/*.v \
-  build/views/*/*.v build/views/*/*.lef build/handoff/*/*.v build/handoff/*/*.gds build/handoff/*/*.lef)
+  build/views/*/*.v build/views/*/*.lef build/handoff/*/*.v build/handoff/*/*.gds build/handoff/*/*.lef \
+  build/eco/synth/*/*.v build/eco/pnr/*/*.def build/eco/pnr/*/*.gds build/eco/pnr/*/*.v \
+  build/handoff-1.5/*/*.v build/handoff-1.5/*/*.gds build/handoff-1.5/*/*.lef)
 
 check-withdrawn:
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(addprefix --shape ,$(WITHDRAWN_SHAPES)) $(WITHDRAWN_SCAN)

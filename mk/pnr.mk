@@ -20,6 +20,25 @@ $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-views: $(1)-%:
 endef
 $(foreach level,$(LEVELS),$(eval $(call pnr_rules,$(level))))
 
+# metal-only change of release 1.5, on the final database of the top
+METAL_ECO_DIR := build/eco/pnr/merlin_prach
+.PHONY: merlin_prach-metal-eco
+merlin_prach-metal-eco: $(KIT_STAMP)
+	mkdir -p $(METAL_ECO_DIR)
+	$(call pnr_env,merlin_prach) PNR_DIR=$(METAL_ECO_DIR) START_DIR=build/pnr/merlin_prach \
+	  $(PNR_RUN) -log $(METAL_ECO_DIR)/metal_eco.log flow/merlin_prach/metal_eco.tcl
+
+# The masks that the change touches, from the two GDS files layer by layer.
+# Only metal, via and their pin and label layers may change.
+MASK_METALS := M1=19/0 M1.PIN=19/251 M1.LABEL=19/2 \
+  $(foreach number,2 3 4 5 6 7 8 9,M$(number)=$(number)0/0 M$(number).PIN=$(number)0/251 M$(number).LABEL=$(number)0/2) \
+  V0=18/0 V1=21/0 $(foreach number,2 3 4 5 6 7 8 9,V$(number)=$(number)5/0)
+.PHONY: compare-masks
+compare-masks: build/pnr/merlin_prach/final.gds $(METAL_ECO_DIR)/final.gds
+	$(PYTHON_EXE) scripts/compare_masks.py --before build/pnr/merlin_prach/final.gds --after $(METAL_ECO_DIR)/final.gds \
+	  --top merlin_prach $(addprefix --metal ,$(MASK_METALS)) \
+	  > $(METAL_ECO_DIR)/masks.txt 2>&1; status=$$?; cat $(METAL_ECO_DIR)/masks.txt; exit $$status
+
 MEMORY_LEFS := $(addprefix $(KIT_DIR)/lef/,fakeram7_256x32.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
 build/pnr/%.png: build/pnr/%.def
@@ -78,19 +97,27 @@ GDS_BLOCKS_merlin_prach := prach_lane=$(BLOCK_GDS_merlin_prach)
 
 build/pnr/merlin_prach/final.gds: $(BLOCK_GDS_merlin_prach)
 
-build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
+# one level's GDS from the DEF in folder $(1), level $(2)
+define merge_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output build/pnr/$*/klayout.lyt --reference-dir build/pnr/$* \
-	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$*)
-	klayout -zz -rd design=$* -rd def_file=$< -rd tech_file=build/pnr/$*/klayout.lyt \
-	  -rd cell_gds="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_$*)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd out_file=build/pnr/$*/merged.gds -r scripts/merge_gds.py > build/pnr/$*/gds.log 2>&1 \
-	  || { tail -20 build/pnr/$*/gds.log; exit 1; }
-	$(PYTHON_EXE) scripts/check_gds.py --gds build/pnr/$*/merged.gds --top $* --cells $(CELL_GDS) \
-	  $(addprefix --block ,$(GDS_BLOCKS_$*)) --allow-empty '$(GDS_ALLOW_EMPTY)' > build/pnr/$*/gds_check.log 2>&1 \
-	  || { grep FAIL build/pnr/$*/gds_check.log | head -20; exit 1; }
-	mv build/pnr/$*/merged.gds $@
-	tail -4 build/pnr/$*/gds_check.log
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS) $(BLOCK_LEFS_$(2))
+	klayout -zz -rd design=$(2) -rd def_file=$(1)/final.def -rd tech_file=$(1)/klayout.lyt \
+	  -rd cell_gds="$(CELL_GDS)" -rd blocks="$(GDS_BLOCKS_$(2))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=$(1)/merged.gds -r scripts/merge_gds.py > $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(1)/merged.gds --top $(2) --cells $(CELL_GDS) \
+	  $(addprefix --block ,$(GDS_BLOCKS_$(2))) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(1)/gds_check.log 2>&1 \
+	  || { grep FAIL $(1)/gds_check.log | head -20; exit 1; }
+	mv $(1)/merged.gds $(1)/final.gds
+	tail -4 $(1)/gds_check.log
+endef
+
+build/pnr/%/final.gds: build/pnr/%/final.def $(KIT_STAMP)
+	$(call merge_gds,build/pnr/$*,$*)
+
+$(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.def $(BLOCK_GDS_merlin_prach) $(KIT_STAMP)
+	$(call merge_gds,$(METAL_ECO_DIR),merlin_prach)
 
 # the documents' pictures, written from the routed layouts' images
 doc/merlin_prach_routed.png: build/pnr/merlin_prach/final.png

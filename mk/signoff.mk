@@ -34,7 +34,7 @@ FLAT_DIR := $(CHECK_DIR)/flat
 LAYOUT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS)
 
 SIGNOFF_CHECKS := check-flat-timing check-slvt-share check-lane-floorplan check-ir-rails
-OWN_CHECKS := $(SIGNOFF_CHECKS) check-withdrawn xcheck scan-shift idle-power latency-compare
+OWN_CHECKS := $(SIGNOFF_CHECKS) check-spares check-withdrawn xcheck scan-shift idle-power latency-compare
 
 .PHONY: signoff signoff-runs signoff-build signoff-checks signoff-checks-cases handoff check-handoff check-handoff-case \
   $(SIGNOFF_CHECKS) $(addsuffix -case,$(SIGNOFF_CHECKS))
@@ -70,17 +70,23 @@ signoff-runs:
 	for check in $(EARLY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	for check in $(EARLY_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || failed="$$failed $$check(1.5)"; \
+	done; \
 	wait; \
 	$(call signoff_level,merlin_prach); \
-	for level in $(LEVELS); do \
+	$(call signoff_level,merlin_prach_eco); \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; \
 	  test "$$(cat $(SIGNOFF_LOG_DIR)/$$level.exit 2>/dev/null)" = 0 || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(LATE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_PARASITICS) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) $(ECO_PARASITICS) || failed="$$failed $$check(1.5)"; \
 	done; \
 	for step in $(HANDOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step $(ECO_CHECKS) || failed="$$failed $$step(1.5)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -91,6 +97,20 @@ signoff-build: kit synth
 	$(MAKE) prach_lane-abstract
 	$(MAKE) $(addprefix merlin_prach-,$(PNR_STAGES))
 	$(MAKE) build/pnr/merlin_prach/final.gds
+	$(MAKE) eco-synth
+	$(MAKE) merlin_prach-metal-eco
+	$(MAKE) $(METAL_ECO_DIR)/final.gds
+
+# Release 1.5 is judged beside 1.4: its own sign-off configuration, and every
+# own check again on the metal ECO's top, the patched copy's RTL and bench,
+# and 1.4's lanes, with outputs of their own.
+SIGNOFF_CONFIGS := $(LEVELS) merlin_prach_eco
+ECO_SIGNOFF := build/signoff/merlin_prach_eco
+ECO_CHECKS = CHECK_DIR=build/checks-1.5 CHECKS_DIR=build/checks-1.5 HANDOFF_DIR=build/handoff-1.5 \
+  TOP_PNR_DIR=$(METAL_ECO_DIR) TOP_SIGNOFF=$(ECO_SIGNOFF) GATE_TOP_NETLIST=$(METAL_ECO_DIR)/final.v \
+  GATE_TOP_SPEF=$(METAL_ECO_DIR)/final.spef BENCH_RTL="$(ECO_RTL)" SPARES_TOP_DEF=$(METAL_ECO_DIR)/final.def \
+  SPARES_USED=$(METAL_ECO_DIR)/metal_eco.txt LATENCY_DOC=build/checks-1.5/latency/latency.rst
+ECO_PARASITICS := LANE_SPEF=$(LANE_SIGNOFF)/parasitics/SS.spef TOP_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef
 
 signoff-checks:
 	@failed=""; \
@@ -295,7 +315,8 @@ check-handoff: $(KIT_STAMP) $(HANDOFF_SEQ_LIBS)
 	    > $(HANDOFF_ARCS)/netlist_$${level}_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF_ARCS)/netlist_$${level}_$${mode}_$$corner.log; failed=1; }; \
 	done; done; done; \
-	$(PYTHON_EXE) scripts/netlist_summary.py --reports $(HANDOFF_ARCS) --signoff $(dir $(LANE_SIGNOFF)) || failed=1; \
+	$(PYTHON_EXE) scripts/netlist_summary.py --reports $(HANDOFF_ARCS) --run prach_lane=$(LANE_SIGNOFF) \
+	  --run merlin_prach=$(TOP_SIGNOFF) || failed=1; \
 	for level in $(LEVELS); do \
 	  $(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_DIR)/$$level/$$level.gds --top $$level --cells $(CELL_GDS) \
 	    $$(test $$level = merlin_prach && echo --block prach_lane=$(HANDOFF_DIR)/prach_lane/prach_lane.gds) \

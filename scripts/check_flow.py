@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ("eco", "route", "cts", "place")
+STAGES = ("metal_eco", "eco", "route", "cts", "place")
 
 
 def pending_keys(path):
@@ -41,7 +41,7 @@ def main(arguments):
             "setup": last_value(text, r"worst slack max (-?[0-9.]+)"),
             "hold": last_value(text, r"worst slack min (-?[0-9.]+)") if stage != "place" else 0.0,
         }
-        if stage in ("route", "eco"):
+        if stage in ("route", "eco", "metal_eco"):
             # the router stops with an error on global-route overflow, so a
             # finished global route means none
             figures["overflow"] = 0.0 if re.search(r"global_route: wall", text) else None

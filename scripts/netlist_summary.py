@@ -31,7 +31,10 @@ def main():
     parser.add_argument("--reports", type=pathlib.Path, required=True)
     parser.add_argument("--signoff", type=pathlib.Path, default=pathlib.Path("build/signoff"))
     parser.add_argument("--corners", default="SS,TT,FF")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's sign-off run in another folder than --signoff/LEVEL")
     args = parser.parse_args()
+    runs = dict(entry.split("=", 1) for entry in args.run)
 
     corners = [corner for corner in args.corners.split(",") if corner]
     if not set(corners) <= set(CORNERS):
@@ -40,7 +43,7 @@ def main():
     problems = []
     rows = []
     for level in LEVELS:
-        signoff_file = args.signoff / level / "report.json"
+        signoff_file = pathlib.Path(runs[level]) / "report.json" if level in runs else args.signoff / level / "report.json"
         try:
             figures = json.loads(signoff_file.read_text())["figures"]
         except (OSError, ValueError, KeyError) as error:

@@ -1,7 +1,9 @@
 # Spare cells for metal-only changes. Each cluster holds the mix below, with
 # every logic input and flop D on the cluster's tie-low net and every output
 # open. The spare flops are scan flops on a functional clock, so the scan
-# stitch after the first placement threads them like any other flop.
+# stitch after the first placement threads them like any other flop. A spare
+# tie cell drives a net of its own with no load, so that netlists written
+# from the layout keep it and a later change only moves nets.
 
 set spare_mix {
   inv INVx2_ASAP7_75t_L 2
@@ -229,6 +231,11 @@ proc insert_spare_cluster {index x y clock_net enable_net occupancy_name free} {
       $inst setDoNotTouch 1
       continue
     }
+    if {[string match TIEHI* $master_name]} {
+      [$inst findITerm H] connect [odb::dbNet_create $block ${prefix}_high]
+      $inst setDoNotTouch 1
+      continue
+    }
     if {[string match SDF* $master_name]} {
       [$inst findITerm D] connect $low
       [$inst findITerm SE] connect $enable_net
@@ -258,6 +265,7 @@ proc place_revision_ties {pattern x y occupancy_name free} {
     $spare setOrient [$row getOrient]
     $spare setLocation [[$inst getBBox] xMax] [[$row getBBox] yMin]
     $spare setPlacementStatus FIRM
+    [$spare findITerm [expr {$value ? "L" : "H"}]] connect [odb::dbNet_create $block spare_revision_${bit}_value]
     $inst setDoNotTouch 1
     $spare setDoNotTouch 1
     incr placed
