@@ -125,3 +125,11 @@ doc/merlin_prach_routed.png: build/pnr/merlin_prach/final.png
 
 doc/prach_lane_routed.png: build/pnr/prach_lane/final.png
 	convert $< -resize 900x900 -colors 64 $@
+
+# the spares of each level, with the reach of each cluster
+doc/prach_lane_spares.png: build/pnr/prach_lane/final.def
+	cd scripts && $(PYTHON_EXE) spares_picture.py --def ../$< --lef $(addprefix ../,$(MEMORY_LEFS)) --width 900 --out ../$@
+
+doc/merlin_prach_spares.png: build/pnr/merlin_prach/final.def
+	cd scripts && $(PYTHON_EXE) spares_picture.py --def ../$< --lef $(addprefix ../,$(MEMORY_LEFS) $(BLOCK_LEFS_merlin_prach)) \
+	  --width 1200 --out ../$@

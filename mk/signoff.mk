@@ -73,6 +73,7 @@ signoff-runs:
 	for check in $(EARLY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || failed="$$failed $$check(1.5)"; \
 	done; \
+	$(MAKE) --no-print-directory compare-masks || failed="$$failed compare-masks"; \
 	wait; \
 	$(call signoff_level,merlin_prach); \
 	$(call signoff_level,merlin_prach_eco); \

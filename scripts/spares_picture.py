@@ -2,6 +2,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 from def_reader import LayoutError, read_def
@@ -75,10 +76,11 @@ def main():
     for x, y in revision:
         shapes.append(box(x - 0.5, y - 0.5, 1.5, 1.5, 'fill="#2040e0"'))
 
-    svg = Path(args.out).with_suffix(".svg")
-    svg.write_text(f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">\n'
-                   + "\n".join(shapes) + "\n</svg>\n")
-    subprocess.run(["convert", str(svg), "-colors", "64", args.out], check=True)
+    with tempfile.TemporaryDirectory() as folder:
+        svg = Path(folder) / "spares.svg"
+        svg.write_text(f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">\n'
+                       + "\n".join(shapes) + "\n</svg>\n")
+        subprocess.run(["convert", str(svg), "-colors", "64", args.out], check=True)
     print(f"spares picture: {len(clusters)} clusters, {len(revision)} revision tie cells, {args.out}")
 
 
