@@ -64,3 +64,64 @@ defined twice, a doubled cell, a moved shape, a block cell with an extra
 shape, a missing block, an empty cell, a truncated and a missing file), and
 ``scripts/read_netlist.tcl`` failed a missing SPEF, a written SDC without
 ``set_units``, one in ns and pF, and a SPEF without one loaded net.
+
+Spare cells
+===========
+
+``make check-spares-case`` applies ``tests/cases/spares_faults.tcl`` to the
+routed lane and top of release 1.4. In each level one NAND2 input is left
+floating, one spare flop is clocked from a data net and one cluster loses its
+XOR2. At the top the spare tie beside revision bit 3 is also moved 10.8 um
+along its row. ``scripts/check_spares.tcl`` rejected every fault:
+
+::
+
+   FAIL cluster 02 lacks XOR2, so it does not count for the spread
+   FAIL largest distance to a full-mix cluster 34.71 um is over 25.0 um, at the site at (78.759, 1.215) um, nearest cluster 01
+   FAIL input spare_c00_nand2_0/A is floating
+   FAIL spare flop spare_c01_flop_0 has CLK on _034260_, which does not trace back to core_clk
+   check_spares: prach_lane FAIL, 4 findings
+   FAIL spare flop spare_c01_flop_0 has CLK on net4417, which does not trace back to core_clk or hclk
+   FAIL spare_revision_3 stands 10.800 um from revision bit 3's tie, over 2.0 um
+   check_spares: merlin_prach FAIL, 5 findings
+
+The layouts of release 1.3, which hold no spares, failed ``make check-spares``
+on both levels, the top also on each revision bit:
+
+::
+
+   FAIL no spare cells among the 107317 standard cells
+   FAIL no full-mix cluster, so no row site has a spare within 25.0 um
+   FAIL no spare flop on core_clk
+   check_spares: prach_lane FAIL, 3 findings
+   FAIL no spare flop on hclk
+   FAIL revision bit 0 has no u_regs.revision_bit[0].u_tie.low.u_tie or .high.u_tie
+   check_spares: merlin_prach FAIL, 12 findings
+
+A spare flop cut from its chain, a scan enable on the tie net, an hclk spare flop
+clocked from core_clk, a spare in the channel blockage, a spare half a row
+off its row, a spare output that drives logic and a revision tie without a
+load also failed, each by its own line.
+
+The first run on a top with revision ties failed all eight bits. The netlist
+names keep the DEF's escapes (``revision_bit\[0\]``), so the check now
+compares names without them. The farthest site found by the row envelope
+matched a search over every free site on four layouts.
+
+Mask comparison
+===============
+
+``scripts/compare_masks.py`` (``make compare-masks``) compares two GDS files
+of the top: the placed cells must be the same, and only metal, via, pin and
+label layers may change. Run on the top of release 1.3 against that of
+release 1.4, whose base layers differ by the spares and everything that
+moved for them, with the pin layers left out of the list of metals, it
+failed:
+
+::
+
+   FAIL placed cells differ: 105898 gone, 107115 new, for example ('DECAPx6_ASAP7_75t_SL', 'r0 *1 1029456,602640', 0, 0)
+   FAIL layer 40/251, no metal or via layer, changes by 0.242 um2
+   FAIL layer 50/251, no metal or via layer, changes by 0.038 um2
+   FAIL layer 60/251, no metal or via layer, changes by 0.185 um2
+   FAIL layer 70/251, no metal or via layer, changes by 0.033 um2
