@@ -441,7 +441,7 @@ Core chain k enters at ``scan_in[k]``, runs through chain k of ``u_lane0`` to
 clocks at 100 MHz or less. Only ``func`` and ``scan_shift`` are constrained,
 so capture with ``test_mode`` high is not timed.
 
-.. list-table:: Chains (releases 1.0 to 1.2)
+.. list-table:: Chains (releases 1.4 and 1.5)
    :header-rows: 1
 
    * - Chains
@@ -450,33 +450,114 @@ so capture with ``test_mode`` high is not timed.
      - Flops in the top
      - Length
      - ``scan_out`` polarity
-   * - 0, 2, 5
+   * - 0
      - ``core_clk``
-     - 1,503
-     - 575
-     - 6,587
+     - 1,511
+     - 581
+     - 6,625
      - inverted
-   * - 1, 4, 6
+   * - 2, 4, 6
      - ``core_clk``
-     - 1,503
-     - 576
-     - 6,588
+     - 1,511
+     - 582
+     - 6,626
      - true
-   * - 3, 7
+   * - 1, 3, 5, 7
      - ``core_clk``
-     - 1,504
-     - 576
-     - 6,592
+     - 1,512
+     - 582
+     - 6,630
      - true
    * - 8
      - ``hclk``
      - none
-     - 798
-     - 798
+     - 802
+     - 802
      - true
+
+The spare flops (section Spare cells) are part of these chains: 66 in each
+lane and 54 in the top, 4 of them on the ``hclk`` chain. Releases 1.0 to 1.3
+had chains of 6,587 to 6,592 flops and a fabric chain of 798.
 
 ``make scan-shift`` shifts a pattern through all nine chains of these
 layout netlists and checks every bit that leaves them.
+
+Spare cells
+===========
+
+From release 1.4 both levels carry spare cells for changes made in metal
+alone. They stand in clusters of 20 cells (two each of ``INVx2``,
+``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``,
+``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``OA22x2``, ``XOR2x1`` and
+``XNOR2x1``, two ``SDFHx1`` scan flops, a ``TIEHIx1`` and a ``TIELOx1``),
+named ``spare_cNN_KIND``. Every logic input and both flops' D inputs are on
+the cluster's tie-low net ``spare_cNN_low``, and the tie-high cell drives
+the open net ``spare_cNN_high``. The flops are clocked by the functional
+tree and are on the scan chains (section Scan), so an engineering change
+that uses one needs no new clock or scan wiring.
+
+.. list-table:: Spares (``make check-spares``, final layouts of release 1.4)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Share of the level's standard cells
+     - Farthest row site from a cluster
+     - Spare flops
+   * - ``prach_lane``
+     - 33
+     - 660
+     - 0.61%
+     - 21.88 um
+     - 66 on the lane clock
+   * - ``merlin_prach``
+     - 27, and 8 tie cells of the revision field
+     - 548
+     - 1.63%
+     - 23.64 um
+     - 50 on ``core_clk``, 4 on ``hclk``
+
+``doc/prach_lane_spares.png`` and ``doc/merlin_prach_spares.png`` mark the
+clusters and their 25 um reach. No cluster stands in the channel between the
+lanes. The top's two clusters nearest the AHB pins clock their flops from
+``hclk``, beside the register file. ``REVISION`` bit b is driven by the tie
+cell ``u_regs.revision_bit[b].u_tie.low.u_tie``, which abuts the tie-high
+spare ``spare_revision_b``, so a bit is set by swapping the two cells' nets
+in metal.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's top changed in metal and via layers alone, with
+the lanes of 1.4 unchanged (plan, section Metal-only change). Its views are
+written and read back like those of 1.4 into ``build/handoff-1.5``.
+
+The change uses eleven spares, all beside the register file: from cluster
+24, one of the two ``hclk`` clusters, two NAND2, two inverters, the AND2,
+the AO22 and the OAI21; from its neighbour, cluster 23, a NAND2, an
+inverter and the AND2; and ``spare_revision_0``, which now drives
+``REVISION`` bit 0 while its former tie-low cell is the spare. No cell is
+added, moved, resized or removed, and 19 nets are routed again.
+
+A layer-by-layer comparison of the two top GDS files (``make
+compare-masks``) finds the same 135,059 placed cells in both, and changes in
+these layers only:
+
+.. list-table:: Masks of release 1.5 against 1.4
+   :header-rows: 1
+
+   * - Layers
+     - Change
+   * - M1 to M7
+     - new and removed wires of the 19 nets (0.04 to 7.6 um2 a layer)
+   * - V1 to V6
+     - their vias
+   * - V0, M8, M9, V7 to V9, the pin and label layers and every base layer
+     - none
+
+A chip that holds release 1.4 therefore takes release 1.5 as new masks for
+M1 to M7 and V1 to V6. The lanes are the same cells in both.
 
 Views
 =====

@@ -772,6 +772,139 @@ connects them, and then through a band of the top's core flops as a loop from
 the centre to ``scan_out[k]``. Every band begins at its synchronizers' first
 stages, so that no chain ends on one.
 
+Spare cells
+===========
+
+From release 1.4 both levels carry spare cells in their base layers, so that
+a functional fix can later be made in the metal and via layers alone. The
+spares stand in clusters of one fixed mix:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+       ``OA22x2``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``SDFHx1`` scan flip-flops
+     - 2
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+That is 20 cells, all LVT. The kit has no 2:1 multiplexer, so a multiplexer
+is an ``AO22x1`` with an inverter on its select. The cluster's tie-low cell
+drives every logic input of the cluster and both flops' D inputs, and every
+other output is open. A spare that an ECO uses is taken off the tie net and
+wired to its new nets. The spare flops are scan flops on a functional clock
+tree, stitched into their own domain's scan chains like every other flop,
+because a flop outside the tree cannot be clocked by a change in metal. In
+the lane they take the lane clock behind ``u_lane_gate``, which every lane
+register but the clock-enable and reset port registers runs on. In the top
+they take ``core_clk`` at the root, except in the two clusters nearest the
+AHB pins, beside the register file, whose flops take ``hclk``.
+
+Clusters stand on a regular grid over each level's rows, less the macros,
+the lanes and the placement blockages, so that no cluster stands in the
+channel between the lanes. The bounding box of those rows is cut into cells
+of at most 34 x 34 um, and each cell that holds rows gets one cluster at the
+centre of its rows. A site is then never more than 24 um from the centre of
+its own cell, and the design keeps every site within 25 um of a cluster.
+The layout flow creates the clusters at the start of the placement stage,
+before the first global placement, as firm cells one site apart, so that
+the scan stitch after that placement threads their flops and no later stage
+moves, sizes or removes them.
+
+.. list-table:: Spares by level
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Share of the level's cells
+   * - ``prach_lane``
+     - 8 x 5 cells of 31.08 x 29.43 um
+     - 33
+     - 660
+     - 0.61% of 108,145
+   * - ``merlin_prach``
+     - 16 x 2 cells of 32.10 x 33.48 um
+     - 27
+     - 548 (27 clusters and 8 revision spares)
+     - 1.63% of 33,558
+
+The lane's spares take 0.6% of its cells. The spine is a strip of rows
+67.5 um tall and 514 um long, so the 25 um reach, not the cell count, sets
+the number of the top's clusters, and they take 1.6% of the top's own cells
+(0.1% of the cells under the top). The east half of the spine has one row
+of clusters under the accumulator row. The counts are those of ``make
+check-spares`` on the final layouts of release 1.4.
+
+``REVISION`` (integration notes and interface specification) is built for a
+change in metal. Each of its eight bits is driven by a tie cell of its own
+(``metal_tie``), which synthesis keeps and the read multiplexer reads as a
+signal. The layout flow places the eight tie cells in a column beside the
+register file's nearest cluster and puts a spare tie cell of the other value
+(``spare_revision_b``) against each one. Setting a bit is then the move of
+one net from its tie cell to the spare beside it.
+
+``make check-spares`` counts the spares of each level by type, finds the
+largest distance from any row site to the nearest cluster of the full mix,
+and confirms that every spare's inputs are tied, every spare flop is on a
+functional clock and a scan chain, and every revision bit has its spare of
+the other value beside it.
+
+Metal-only change
+=================
+
+Release 1.5 changes the register file in the metal and via layers of release
+1.4's top: an access to an unmapped address is refused with the two-cycle
+ERROR response, and ``REVISION`` reads 1 (interface specification, section
+Release 1.5). The RTL, testbench, model and scripts of 1.4 stay in the tree,
+so make still builds 1.4. The change is held as ``eco/rtl.patch`` and
+``eco/tb.patch``, which ``make eco-source`` applies to a copy in
+``build/eco/src``. The copy is synthesized to its own netlist (``make
+eco-synth``), and that netlist, the copy's RTL and the copy's testbench are
+what the change is judged against (``signoff/merlin_prach_eco.toml``).
+
+The metal ECO stage (``make merlin_prach-metal-eco``,
+``flow/merlin_prach/metal_eco.tcl``) starts from 1.4's final top database,
+the output of the timing ECO stage, and writes to ``build/eco/pnr``. In RTL
+the change widens ``refuse`` by the unmapped term. At gate level the three
+registers that ``refuse`` feeds take new D terms:
+
+.. list-table:: Gate-level change
+   :header-rows: 1
+
+   * - Register
+     - Old D
+     - New D
+   * - ``data_write``
+     - w
+     - w and mapped
+   * - ``data_read``
+     - r
+     - r and mapped
+   * - ``error_first``
+     - e
+     - e or ((w or r) and not mapped)
+
+Here w, r and e are the nets that drove the three D pins, and mapped is
+``data_global``'s D and not (a4 and a3 and a2), or ``data_carrier_space``'s
+D and not (a4 and a3), where a4 to a2 are the D nets of ``data_index``. A
+transfer that is taken and not otherwise refused reaches w or r, so the
+terms refuse exactly the unmapped ones. Ten spares of the two clusters
+nearest the register file build them (three NAND2, three inverters, an
+AO22, two AND2 and an OAI21). ``REVISION`` bit 0 and its tie-high spare
+swap nets. The stage frees the spares' inputs from their tie nets, wires
+them, destroys the wires of every touched net and routes those again
+incrementally. It runs no repair, placement, threshold-voltage swap or
+filler removal, so no cell is added, moved, resized or removed, and the
+lanes are not touched.
+
 RTL freeze
 ==========
 
@@ -799,4 +932,10 @@ an early clock. The derived
 outline above (die 515.75 x 368.28 um, 189,942 um2) is the one that the
 layout of this RTL holds from release 1.2 on. Release 1.1 held a die of
 538.70 x 384.75 um (207,265 um2), within the same limits.
+
+Release 1.4 adds the read-only ``REVISION`` register at 0x018 and the
+``metal_tie`` wrapper behind its bits, because that release puts spare cells
+into the base layers and needs a revision field that a change in metal can
+set (section Spare cells). The RTL of release 1.5 is not in the tree: it is
+``eco/rtl.patch``, applied to a copy (section Metal-only change).
 
