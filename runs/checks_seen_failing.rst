@@ -81,7 +81,7 @@ along its row. ``scripts/check_spares.tcl`` rejected every fault:
    FAIL input spare_c00_nand2_0/A is floating
    FAIL spare flop spare_c01_flop_0 has CLK on _034260_, which does not trace back to core_clk
    check_spares: prach_lane FAIL, 4 findings
-   FAIL spare flop spare_c01_flop_0 has CLK on net4417, which does not trace back to core_clk or hclk
+   FAIL spare flop spare_c01_flop_0 has CLK on net11216, which does not trace back to core_clk or hclk
    FAIL spare_revision_3 stands 10.800 um from revision bit 3's tie, over 2.0 um
    check_spares: merlin_prach FAIL, 5 findings
 
