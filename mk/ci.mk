@@ -20,6 +20,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	signoff run signoff/prach_lane.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/prach_lane.function
 	signoff run signoff/merlin_prach.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/merlin_prach.function
+	$(MAKE) proofs proofs-case
 
 # full-size flow of both levels through detailed routing, the lane's views
 # between them
