@@ -32,17 +32,19 @@ $(PROOF_DIR)/off_grid_rtl/occasion_sched.v: rtl/occasion_sched.v
 	test "$$(diff $< $@ | grep -c '^>')" = 1
 
 proof-lane-commands-case: $(PROOF_DIR)/off_grid_rtl/occasion_sched.v
-	$(call sby_case,lane_commands,off_grid)
+	@$(call sby_case,lane_commands,off_grid)
 
-# lane: whole frames, frame grid, lag runs and earlier-pass words under the top's rules
+# lane: whole frames, frame grid, lag runs, earlier-pass words and pass thresholds under the top's rules
 proof-lane-frames:
 	mkdir -p $(PROOF_DIR)
 	$(call sby_run,lane_frames,prove)
 	$(call sby_run,lane_frames,cover)
+	$(call sby_run,lane_frames,threshold)
 
 proof-lane-frames-case:
 	mkdir -p $(PROOF_DIR)
-	$(call sby_case,lane_frames,short_reset)
+	@$(call sby_case,lane_frames,short_reset)
+	@$(call sby_case,lane_frames,no_copy_rule)
 
 # Four-state runs of one engine whose input register takes the input in every
 # cycle. Every sample outside frame F is unknown, so a known output in F's
