@@ -64,3 +64,22 @@ defined twice, a doubled cell, a moved shape, a block cell with an extra
 shape, a missing block, an empty cell, a truncated and a missing file), and
 ``scripts/read_netlist.tcl`` failed a missing SPEF, a written SDC without
 ``set_units``, one in ns and pF, and a SPEF without one loaded net.
+
+Survivor proofs
+===============
+
+``make proofs-case`` runs each proof of ``make proofs`` on a bad input or
+without a rule that it needs. The scheduler proof on a copy whose roots
+start off the frame grid, and the lane proof with resets shorter than 17
+edges, each end on a counterexample. The frame-window runs fail on a restart
+300 edges into F's window and on an invalid sample inside F:
+
+::
+
+   failed assertion lane_commands._witness_.check_1020 at lane_commands.sv:181.9-181.73 step 29
+   failed assertion lane_frames._witness_.check_3992 at lane_frames.sv:160.7-160.45 step 30
+   FRAME WINDOW FAIL: output 44 of F at cycle 323 has valid 0 first 0
+   FRAME WINDOW FAIL: output 0 of F is unknown
+
+The first is the scheduler's frame count, which no longer follows the
+command count, and the second a first sample without valid at an engine.
