@@ -3,11 +3,11 @@ PROOF_ROOT = $(abspath $(PROOF_DIR))
 PROOF_JOBS := 1
 
 .PHONY: proofs proofs-case proof-lane-frames proof-lane-frames-case proof-lane-commands \
-  proof-lane-commands-case proof-frame-window proof-frame-window-case
+  proof-lane-commands-case proof-copy-rule proof-copy-rule-case proof-frame-window proof-frame-window-case
 
-proofs: proof-lane-commands proof-lane-frames proof-frame-window
+proofs: proof-lane-commands proof-copy-rule proof-lane-frames proof-frame-window
 
-proofs-case: proof-lane-commands-case proof-lane-frames-case proof-frame-window-case
+proofs-case: proof-lane-commands-case proof-copy-rule-case proof-lane-frames-case proof-frame-window-case
 
 # SymbiYosys exits 0 only on PASS, so a failed or undecided proof stops make
 sby_run = cd proofs/$(1) && timeout 600 sby -j $(PROOF_JOBS) -f $(1).sby -d $(PROOF_ROOT)/$(1)_$(2) $(2) \
@@ -33,6 +33,23 @@ $(PROOF_DIR)/off_grid_rtl/occasion_sched.v: rtl/occasion_sched.v
 
 proof-lane-commands-case: $(PROOF_DIR)/off_grid_rtl/occasion_sched.v
 	@$(call sby_case,lane_commands,off_grid)
+
+# ingress and scheduler: no beat into a root's copy for 517 edges
+proof-copy-rule:
+	mkdir -p $(PROOF_DIR)
+	$(call sby_run,copy_rule,prove)
+
+# The same proof on an ingress that fills copy 0 whether it is held or not.
+# Its occasions take three beats, so that the fault shows within 40 edges.
+$(PROOF_DIR)/any_copy_rtl/prach_ingress.v: rtl/prach_ingress.v
+	mkdir -p $(@D)
+	sed -e "s/  wire chosen_copy = buffered_q\[0\];/  wire chosen_copy = 1'b0;/" \
+	  -e "s/  localparam \[7:0\] BEATS = 8'd139;/  localparam [7:0] BEATS = 8'd3;/" \
+	  -e "s/  localparam \[7:0\] BEAT_LIMIT = 8'd140;/  localparam [7:0] BEAT_LIMIT = 8'd4;/" $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 3
+
+proof-copy-rule-case: $(PROOF_DIR)/any_copy_rtl/prach_ingress.v
+	@$(call sby_case,copy_rule,any_copy)
 
 # lane: whole frames, frame grid, lag runs, earlier-pass words and pass thresholds under the top's rules
 proof-lane-frames:
