@@ -3,11 +3,13 @@ PROOF_ROOT = $(abspath $(PROOF_DIR))
 PROOF_JOBS := 1
 
 .PHONY: proofs proofs-case proof-lane-frames proof-lane-frames-case proof-lane-commands \
-  proof-lane-commands-case proof-copy-rule proof-copy-rule-case proof-frame-window proof-frame-window-case
+  proof-lane-commands-case proof-copy-rule proof-copy-rule-case proof-stop-rule proof-stop-rule-case \
+  proof-frame-window proof-frame-window-case
 
-proofs: proof-lane-commands proof-copy-rule proof-lane-frames proof-frame-window
+proofs: proof-lane-commands proof-copy-rule proof-stop-rule proof-lane-frames proof-frame-window
 
-proofs-case: proof-lane-commands-case proof-copy-rule-case proof-lane-frames-case proof-frame-window-case
+proofs-case: proof-lane-commands-case proof-copy-rule-case proof-stop-rule-case proof-lane-frames-case \
+  proof-frame-window-case
 
 # SymbiYosys exits 0 only on PASS, so a failed or undecided proof stops make
 sby_run = cd proofs/$(1) && timeout 600 sby -j $(PROOF_JOBS) -f $(1).sby -d $(PROOF_ROOT)/$(1)_$(2) $(2) \
@@ -50,6 +52,16 @@ $(PROOF_DIR)/any_copy_rtl/prach_ingress.v: rtl/prach_ingress.v
 
 proof-copy-rule-case: $(PROOF_DIR)/any_copy_rtl/prach_ingress.v
 	@$(call sby_case,copy_rule,any_copy)
+
+# scheduler, combiner and weight: the lane clock runs 806 edges after every command
+proof-stop-rule:
+	mkdir -p $(PROOF_DIR)
+	$(call sby_run,stop_rule,prove)
+
+# the same proof with lane stats at any time
+proof-stop-rule-case:
+	mkdir -p $(PROOF_DIR)
+	@$(call sby_case,stop_rule,early_stats)
 
 # lane: whole frames, frame grid, lag runs, earlier-pass words and pass thresholds under the top's rules
 proof-lane-frames:

@@ -222,14 +222,14 @@ module copy_rule (
       if (lane_in_valid && command_seen && since_command <= 12'd517)
         assert (lane_in_copy != held_copy);
 
-      // lemmas: root spacing against the command count
+      // root spacing against the command count
       assert (lane_cmd_valid == u_sched.cmd_valid_q);
       if (command_seen && since_command <= 12'd511)
         assert (since_start == 9'(since_command));
       if (command_seen && since_command >= 12'd511 && !lane_cmd_valid)
         assert (since_start == 9'd511);
 
-      // lemmas: queued and arriving occasions hold their copies
+      // queued and arriving occasions hold their copies
       if (queue_valid[0])
         assert (buffered[queue_copy[0]]);
       if (queue_valid[1])
@@ -246,7 +246,7 @@ module copy_rule (
       if (u_ingress.ready_q)
         assert (buffered != 2'b11);
 
-      // lemmas: a copy under its release timer stays held
+      // a copy under its release timer stays held
       for (int q = 0; q < 2; q++) begin
         if (armed[q])
           assert (buffered[q] && timer[q] <= 10'd514);
@@ -257,7 +257,7 @@ module copy_rule (
                   && !taken_on(q));
       end
 
-      // lemmas: the last command's copy stays held, and no fill of it begins
+      // the last command's copy stays held, and no fill of it begins
       if (command_seen && since_command <= 12'd514 && !lane_cmd_valid)
         assert ((queue_valid[0] && queue_copy[0] == held_copy)
                 || (armed[held_copy] && timer[held_copy] == 10'(since_command)));

@@ -66,7 +66,7 @@ module frame_window_tb;
     end
   endtask
 
-  // a frame of 256 samples; gap_at puts one invalid sample inside it
+  // a frame of 256 samples, with one invalid sample at gap_at if given
   task automatic frame(input bit known, input integer gap_at = -1);
     integer n;
     for (n = 0; n < 256; n = n + 1) begin
@@ -153,7 +153,7 @@ module frame_window_tb;
       "grid_gap":      begin other_frame(); idle(256); frame_f(); idle(256); other_frame(); idle(800); end
       // a long pause, then F off the grid of the earlier frames
       "wake":          begin other_frame(); other_frame(); idle(1061); frame_f(); other_frame(); idle(800); end
-      // a reset inside the window ends it; the outputs before it still count
+      // a reset inside the window, which ends it after the outputs before it
       "reset_window":  begin frame_f(); idle(150); pulse_reset(17); idle(300); other_frame(); idle(800); end
       // broken assumptions, which must fail
       "off_grid":      begin frame_f(); idle(44); other_frame(); idle(800); end

@@ -171,7 +171,7 @@ module lane_commands (
       if (lane_cmd_valid && command_seen && !stopped)
         assert (since_command >= 12'd512 && (since_command[7:0] == 8'd0 || since_command == CAP));
 
-      // lemmas
+      // root spacing and frame count against the command count
       assert (lane_cmd_valid == (u_sched.cmd_valid_q));
       if (lane_rst_n && command_seen && since_command <= 12'd511)
         assert (since_start == 9'(since_command));

@@ -143,7 +143,7 @@ module lane_frames (
   wire [11:0] c = since_command;
 
   always @(*) begin
-    // environment: the top's core reset and command rules, in lane cycles
+    // the top's core reset and command rules, in lane cycles
     if (age < 6'd17)
       assume (!rst_n);
 `ifndef SHORT_RESET
@@ -156,7 +156,7 @@ module lane_frames (
       assume (c >= 12'd512 && (c[7:0] == 8'd0 || c >= 12'd788));
 
     if (checking) begin
-      // engine inputs: no first without valid outside reset, both engines alike
+      // no first sample without valid outside reset, and both engines alike
       assert (reset || !first_0 || valid_0);
       assert (valid_1 == valid_0 && first_1 == first_0);
 
@@ -176,7 +176,7 @@ module lane_frames (
       if (consume && !reset)
         assert (consume_odd ? fresh_odd : fresh_even);
 
-      // lemmas: reading side against the command count
+      // reading side against the command count
       if (!command_seen)
         assert (!reading && !command_q && !restart_seen);
       if (command_seen && c == 12'd1)
@@ -188,7 +188,7 @@ module lane_frames (
       if (earlier_seen)
         assert (gap >= 12'd512 && (gap[7:0] == 8'd0 || gap >= 12'd788));
 
-      // lemmas: restart age against the command count
+      // restart age against the command count
       if (command_seen && c >= 12'd13 && c <= 12'd268)
         assert (restart_seen && restart_age == c - 12'd13);
       if (command_seen && c >= 12'd269 && c <= 12'd3000)
@@ -202,7 +202,7 @@ module lane_frames (
       if (command_seen && c <= 12'd12 && !earlier_seen)
         assert (!restart_seen);
 
-      // lemmas: engine position and frame grid against the restart age
+      // engine position and frame grid against the restart age
       if (restart_seen)
         assert (position == restart_age[7:0] || restart_age == CAP);
       if (!restart_seen)
@@ -235,7 +235,7 @@ module lane_frames (
       earlier2_seen <= earlier_seen;
   end
 
-  // the pass threshold as the mutant loads it: at every valid lag but the first
+  // the pass threshold as the mutant loads it, at every valid lag but the first
   wire       stage3_valid = u_lane.u_power.valid[3];
   wire       stage3_first = u_lane.u_power.first[3];
   wire       compare = u_lane.u_power.valid[4] && u_lane.u_power.last_pass[4];
@@ -272,7 +272,7 @@ module lane_frames (
   always @(posedge core_clk)
     rst_n_prev <= rst_n;
 
-  // The threshold product is cut: it may take any value, but repeats its value
+  // The threshold product is cut. It may take any value, but repeats its value
   // whenever the factor and energy behind it repeat.
   wire [48:0] product = u_lane.u_power.threshold_product;
   wire [7:0]  factor = u_lane.u_power.factor;
@@ -320,6 +320,12 @@ module lane_frames (
              || (earlier_seen && (earlier_c == d + 14'd2 || earlier_c == d + 14'd258)));
   endfunction
 
+  // the power sum's lag count, from the current or the previous root's window
+  wire [7:0] lag_expected = (c >= 12'd289 && c <= 12'd800) ? 8'(c - 12'd289)
+                          : c > 12'd800 ? 8'd255
+                          : !earlier_seen ? 8'd0
+                          : earlier_c <= 14'd800 ? 8'(earlier_c - 14'd289) : 8'd255;
+
   function automatic bit in_frame(input [1:0] step);
     in_frame = aged(c >= 12'd13, c_wide - 14'd13, step)
             || aged(c >= 12'd269, c_wide - 14'd269, step)
@@ -358,7 +364,7 @@ module lane_frames (
       if (compare)
         assert (loose_threshold == pass_threshold);
 
-      // lemmas: reference, sample and product pipelines
+      // reference, sample and product pipelines
       for (int i = 0; i < 5; i++)
         assert (u_lane.u_root.valid[i] == window(14'(i + 1)) && u_lane.u_root.first[i] == starts(14'(i + 1)));
       for (int i = 0; i < 2; i++)
@@ -366,7 +372,7 @@ module lane_frames (
       for (int i = 0; i < 3; i++)
         assert (u_lane.u_mult_0.valid[i] == window(14'(i + 8)) && u_lane.u_mult_0.first[i] == starts(14'(i + 8)));
 
-      // lemmas: the frame grid against the last three commands
+      // the frame grid against the last three commands
       assert ((!earlier_seen || command_seen) && (!earlier2_seen || earlier_seen));
       if (earlier2_seen)
         assert (gap2 >= 12'd512 && (gap2[7:0] == 8'd0 || gap2 >= 12'd788));
@@ -376,13 +382,13 @@ module lane_frames (
         assert (frames[2] == in_frame(2'd2));
       end
 
-      // lemmas: the engine's output window against the command count
+      // the engine's output window against the command count
       if (command_seen && c <= 12'd2000)
         assert (lag_valid == ((c >= 12'd288 && c <= 12'd799) || (earlier_seen && earlier_c <= 12'd799)));
       if (command_seen && c <= 12'd2000)
         assert (lag_first == (c == 12'd288 || c == 12'd544 || (earlier_seen && earlier_c == 12'd544)));
 
-      // lemmas: context queue
+      // context queue
       if (!command_seen)
         assert (!u_lane.u_ctrl.push_pointer && !u_lane.u_ctrl.pop_pointer);
       if (command_seen)
@@ -410,7 +416,7 @@ module lane_frames (
       if (command_seen && c <= 12'd288 && earlier_seen && earlier_c <= 12'd544)
         assert (active == earlier_first_context && !u_lane.u_ctrl.active_last_pass);
 
-      // lemmas: the copy's energy and the threshold stay while the root reads it
+      // the copy's energy and the threshold stay while the root reads it
       if (command_seen && c >= 12'd9 && c <= 12'd521)
         assert (held_energy == energy_8 && u_lane.u_ctrl.root_k == u_lane.u_ctrl.cmd_k_q);
       if (command_seen && c >= 12'd2)
@@ -422,7 +428,12 @@ module lane_frames (
       if (command_seen && c >= 12'd3 && direct)
         assert (first_context == earlier_threshold_12);
 
-      // lemmas: pass threshold and the mutant's copy of it
+      // the root's stats leave 806 edges after its command
+      if (u_lane.u_power.stat_done)
+        assert (command_seen && (c == 12'd806 || (earlier_seen && earlier_c == 14'd806)));
+      assert (u_lane.u_power.lag == (command_seen ? lag_expected : 8'd0));
+
+      // pass threshold and the mutant's copy of it
       if (command_seen && c >= 12'd292 && c <= 12'd547)
         assert (pass_threshold == first_context);
       if (command_seen && c >= 12'd548)
