@@ -69,17 +69,25 @@ Survivor proofs
 ===============
 
 ``make proofs-case`` runs each proof of ``make proofs`` on a bad input or
-without a rule that it needs. The scheduler proof on a copy whose roots
-start off the frame grid, and the lane proof with resets shorter than 17
-edges, each end on a counterexample. The frame-window runs fail on a restart
-300 edges into F's window and on an invalid sample inside F:
+without a rule that it needs, and each run ends on a counterexample: the
+scheduler proof on a copy whose roots start off the frame grid, the copy
+proof on an ingress that fills copy 0 whether it is held or not (with
+occasions of three beats, so that the fault shows within 40 edges), the stop
+proof with lane noise sums at any time, and the lane proof with resets
+shorter than 17 edges and without the copy rule. The frame-window runs fail
+on a restart 300 edges into F's window and on an invalid sample inside F:
 
 ::
 
    failed assertion lane_commands._witness_.check_1020 at lane_commands.sv:181.9-181.73 step 29
+   failed assertion copy_rule._witness_.check_1434 at copy_rule.sv:270.9-270.51 step 32
+   failed assertion stop_rule._witness_.check_1372 at stop_rule.sv:298.7-298.77 step 24
    failed assertion lane_frames._witness_.check_3992 at lane_frames.sv:160.7-160.45 step 30
+   failed assertion lane_frames._witness_.check_4818 at lane_frames.sv:421.9-421.91 step 27
    FRAME WINDOW FAIL: output 44 of F at cycle 323 has valid 0 first 0
    FRAME WINDOW FAIL: output 0 of F is unknown
 
-The first is the scheduler's frame count, which no longer follows the
-command count, and the second a first sample without valid at an engine.
+In order: the scheduler's frame count no longer follows the command count,
+an open fill lands on a held copy, the counts of noise sums in flight leave
+their bounds, an engine sees a first sample without valid, and a beat into
+the root's copy changes its energy.
