@@ -21,6 +21,7 @@ ci-function:
 	signoff run signoff/prach_lane.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/prach_lane.function
 	signoff run signoff/merlin_prach.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/merlin_prach.function
 	signoff run signoff/merlin_prach_eco.toml --only $(CI_ECO_CHECKS) -j 4 --out $(CI_OUT)/merlin_prach_eco.function
+	$(MAKE) proofs proofs-case
 
 # release 1.5: the patched copy's design and bench
 CI_ECO_CHECKS ?= lock,design,bench
