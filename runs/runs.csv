@@ -65,3 +65,9 @@ die_area_recovery,prach_lane,layout of 848d5da (timing-only sign-off run),sign-o
 die_area_recovery,merlin_prach,layout of 848d5da (timing-only sign-off run),sign-off SS/FF extracted,17.6,0.0,12.3,0,0,4616
 make_signoff,prach_lane,clean checkout of aa26dea (release 1.3; layout of 1.2),sign-off SS/FF extracted,4.6,0.0,5.3,0,0,15271
 make_signoff,merlin_prach,clean checkout of aa26dea (release 1.3; layout of 1.2),sign-off SS/FF extracted,17.6,0.0,12.3,0,0,4547
+release_1_4_spares,prach_lane,lane RTL with 660 spares (working checkout of dbe1bef),eco,3.0,0.0,10.1,0,0,15457
+release_1_4_spares,merlin_prach,top RTL with REVISION and 548 spares (working checkout of dbe1bef),eco,13.1,0.0,13.2,0,0,4764
+release_1_4_spares,prach_lane,layout of dbe1bef (whole sign-off run with --record),sign-off SS/FF extracted,5.3,0.0,8.3,0,0,15457
+release_1_4_spares,merlin_prach,layout of dbe1bef (whole sign-off run with --record),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
+release_1_5_metal_eco,merlin_prach,metal ECO on the final top of dbe1bef,metal eco,10.8,0.0,13.2,0,0,4764
+release_1_5_metal_eco,merlin_prach,metal ECO of dbe1bef (whole sign-off run of merlin_prach_eco with --record),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
