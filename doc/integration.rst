@@ -261,19 +261,19 @@ testbench's sustained workload.
      - Share of the 3% limit
      - Run
    * - ``prach_lane``, each
-     - 168.5 mW
+     - 169.2 mW
      - 0.24 A
      - 0.998% (7.0 mV)
      - 0.899% (6.3 mV)
      - 1.0%
-     - release 1.2
+     - release 1.4
    * - ``merlin_prach`` with its lanes
-     - 774 mW
+     - 777 mW
      - 1.11 A
-     - 1.567% (11.0 mV)
-     - 1.350% (9.5 mV)
+     - 1.573% (11.0 mV)
+     - 1.351% (9.5 mV)
      - 2.0%
-     - release 1.2
+     - releases 1.4 and 1.5
    * - both levels
      -
      -

@@ -81,9 +81,16 @@ Build
      - Runs the copy's bench on the 1.4 RTL in ``build/eco/bench-case``. It
        passes only when the registers run fails on both ``REVISION`` and an
        unmapped address while every other run passes.
+   * - ``make merlin_prach-metal-eco``
+     - Wires the change into spare cells of 1.4's final top database and
+       routes the touched nets again, in ``build/eco/pnr/merlin_prach``
+       (plan, section Metal-only change).
+   * - ``make compare-masks``
+     - Compares the GDS of 1.4's top with that of 1.5 layer by layer.
 
 The design description ``designs/merlin_prach_eco.json`` names the copy's
 RTL, bench and cases, and is otherwise that of the top. It serves the sign-off
-of the change once ``make eco-source`` has run. The sign-off runs the bench
+of the change (``signoff/merlin_prach_eco.toml``) once ``make eco-source``
+has run. The sign-off runs the bench
 from the project's root, where the bench reads the cases of 1.4. Neither
 patch changes a case, so the two sets are the same.
