@@ -100,7 +100,7 @@ idle-power: checks-tools checks-inputs
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.log
 	$(make_cell_models)
-	timeout 300 $(call sim_run,activity_window_tb,$(BENCH_RTL) $(MEMORY_MODELS) $(CLOCK_GATE_MODEL) $(POWER_BENCH_FILES),$(POWER_PLUSARGS)) \
+	timeout 300 $(call sim_run,activity_window_tb,$(BENCH_RTL) $(sort $(wildcard sim/models/*.v)) $(POWER_BENCH_FILES),$(POWER_PLUSARGS)) \
 	  > $(POWER_DIR)/markers.log 2>&1 || { tail -5 $(POWER_DIR)/markers.log; echo "idle power: the RTL workload run failed"; exit 1; }
 	$(PYTHON_EXE) scripts/idle_power.py windows $(POWER_DIR)/markers.log > $(POWER_DIR)/windows.sh
 	@cat $(POWER_DIR)/windows.sh
