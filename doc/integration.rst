@@ -218,7 +218,7 @@ does not enter it. The minimum is 0 at every port. Inputs are driven by
      - at most 689.6 ps to the synchronizer, no hold check
      - 2.5 ns
 
-.. list-table:: Mean clock arrival at the registers (sign-off extraction, no input drivers)
+.. list-table:: Mean clock arrival at the registers (sign-off extraction, no input drivers, release 1.4)
    :header-rows: 1
 
    * - Level, clock
@@ -226,17 +226,17 @@ does not enter it. The minimum is 0 at every port. Inputs are driven by
      - TT
      - FF
    * - top ``core_clk``
-     - 353.86 ps
-     - 268.29 ps
-     - 219.42 ps
+     - 379.28 ps
+     - 283.94 ps
+     - 229.71 ps
    * - top ``hclk``
-     - 153.47 ps
-     - 119.98 ps
-     - 100.68 ps
+     - 139.40 ps
+     - 109.15 ps
+     - 91.89 ps
    * - lane ``core_clk``
-     - 244.23 ps
-     - 183.56 ps
-     - 149.72 ps
+     - 263.32 ps
+     - 198.51 ps
+     - 162.77 ps
 
 Every lane port is registered on both sides. The lane's own constraints
 leave 45% of the ``core_clk`` period (310.3 ps) outside the lane on its data
@@ -584,8 +584,9 @@ both.
        GDS shape for shape. The kit holds no layout of the memories, so
        ``fakeram7_256x32``, ``fakeregfile_128x64`` and
        ``fakeregfile_64x64`` are placed but not defined in the stream, and
-       the chip's merge must supply them. The top's file holds 297
-       structures and 138.1 million placed shapes, each lane 28.6 million.
+       the chip's merge must supply them. The top's file of release 1.4
+       holds 297 structures and 138.7 million placed shapes, each lane 28.7
+       million.
    * - LEF
      - ``LEVEL.lef``
      - Abstract of the final database, every used layer obstructed over the

@@ -320,6 +320,53 @@ cell and a truncated file. ``scripts/merge_gds.py`` stopped on a lane GDS
 whose cell of a kit name had other contents, on a missing block and on an
 unreadable file.
 
+Releases 1.4 and 1.5
+====================
+
+The views of release 1.4 (``build/handoff``) and of release 1.5, the metal
+ECO's top with 1.4's lanes (``build/handoff-1.5``), were written and read
+back by the same targets, first in the working checkout on the layouts of the
+sign-off runs with ``--record`` and then in ``make signoff`` (runs/make_signoff.rst),
+on byte-identical layouts. Every check passed on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Release 1.5
+   * - worst view minus block, condition a
+     - 0.81 ps
+     - 0.81 ps (top ``report_data[37]``, C_max)
+     - 0.81 ps (top ``report_data[26]``, C_max)
+   * - worst under ``BUFx4_ASAP7_75t_L``, condition b
+     - 14.37 ps
+     - 14.05 ps (top ``hwdata[9]``, H)
+     - 14.06 ps (top ``hwdata[9]``, H)
+   * - least budget margin, lane
+     - 19.23 ps (``in_data[30]``, H, FF)
+     - 26.93 ps (``in_data[83]``, H, FF)
+     - 26.93 ps
+   * - least budget margin, top
+     - 29.76 ps (``report_ready``, H, FF)
+     - 35.53 ps (``core_rst_n``, H)
+     - 35.52 ps (``core_rst_n``, H)
+   * - netlist, SPEF and SDC in OpenSTA against the sign-off WNS
+     - within 2.00 ps
+     - within 3.94 ps (top ``func`` FF setup, 135.68 against 139.62 ps)
+     - within 2.18 ps (top ``func`` TT setup)
+   * - top GDS
+     - 297 structures, 138.1 M placed shapes
+     - 297 structures, 138.7 M placed shapes
+     - same cells; wiring as the ECO's
+
+The difference of 3.94 ps was not traced. The written SDC resolves the port
+budgets against the register of the routed tree nearest the mean clock
+arrival at SS, which at the other corners stands a few ps from their own
+mean, and that is the likely cause. ``scripts/netlist_summary.py`` reports
+the comparison but holds it to no bound, and no negative slack was read.
+
 Not checked
 ===========
 
@@ -333,7 +380,8 @@ Not checked
 * OpenSTA reads SDC numbers in the units of the first Liberty it loads and
   only warns where ``set_units`` differs, so the units line serves timers
   that honour it; none was at hand.
-* The LEF pin positions and layers were read in release 1.2 and the layouts
-  have not changed; they were not read again.
+* The LEF pin positions and layers were read in release 1.2. Releases 1.4
+  and 1.5 keep the pins (the ECO's frozen check compares them), and they were
+  not read again.
 * The budgets in ``scripts/check_views.py`` are copied from the integration
   notes by hand.
