@@ -783,8 +783,8 @@ it is an estimate:
   the accumulator's read path (``data_odd[2]``, +84.7 ps at SS)
 * every power figure above, and the static drops that rest on them
 
-The figures above come from the whole sign-off runs of both levels in
-``make signoff`` of aa26dea (release 1.3), which gave SIGNOFF PASS at each
-level with every own check passing and the same figures as release 1.2,
-whose layouts it rebuilt byte for byte. The hand-off views in
-``build/handoff`` are written and read back in the same run.
+The figures above come from the whole sign-off runs of ``make signoff`` of
+5ff1eda (releases 1.4 and 1.5), which gave SIGNOFF PASS for the lane, 1.4's
+top and 1.5's top with every own check passing on both releases. The
+hand-off views in ``build/handoff`` (1.4) and ``build/handoff-1.5`` are
+written and read back in the same run.

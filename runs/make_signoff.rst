@@ -339,3 +339,86 @@ check reads::
 
 The lane's release run took 1,702 s and the top's 2,128 s, and both passed
 the lock and record checks (record 22 of 22 at the top).
+
+Releases 1.4 and 1.5 (5ff1eda)
+===============================
+
+Release 1.4 adds the spare cells and ``REVISION``, and release 1.5 is the
+metal ECO on 1.4's final top, judged by its own configuration
+(``signoff/merlin_prach_eco.toml``). ``make signoff`` now builds both: after
+the two levels it synthesizes the patched copy, runs the metal ECO stage and
+streams its GDS; it runs the lane's sign-off beside the own checks of 1.4
+and then of 1.5 (on the ECO's top, the copy's RTL and 1.4's lanes) and the
+mask comparison, then the sign-off of 1.4's top and of 1.5's, the late
+checks of both, and writes and reads back the hand-off views of both
+(``build/handoff`` and ``build/handoff-1.5``).
+
+The sign-off records came first, from whole runs with ``--record`` in the
+working checkout (runs/release_1_4_spares.rst). ``make signoff
+SIGNOFF_FLAGS=--release`` then ran once in a fresh clone of 5ff1eda, placed
+where the lock check can run, so that the lock and record checks were
+judged. The first
+attempt, at 6c4122c, was stopped 23 minutes in: its idle-power check failed
+on both releases because the RTL run that marks the workload's windows did
+not read the tie cells' models that the revision field needs (fixed in
+5ff1eda). The rebuilt final DEFs, the top's synthesized netlist and the
+copy's netlist were byte for byte those of the working checkout::
+
+   prach_lane: SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   merlin_prach: SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+   merlin_prach_eco: SIGNOFF PASS merlin_prach_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   check-spares: PASS
+   masks that change: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   idle power: 1.46% of the workload's standard-cell power (limit 15%)
+   check_views: PASS, 0 failures
+   netlist_summary: PASS
+   check_gds: PASS
+   check_withdrawn: PASS, 38 files hold no fakeram_256x64
+   make signoff: PASS
+
+The command took 11,330 s (189 minutes): 12 for the rebuild, 79 for the
+own checks of both releases and the mask comparison, beside which the lane's
+run took 30 (each release's idle-power simulations took 36 minutes), 39 for
+1.4's top, 35 for 1.5's top, and 24 for the late checks and the two
+releases' views and their read-back. Every sign-off run passed the lock and
+record checks, so the figures of ``runs/signoff.csv`` stand unchanged. Every
+own check passed on both releases with nothing listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.4
+     - Release 1.5
+   * - flat timing, func SS setup / FF hold
+     - +5.3 / +8.2 ps
+     - +5.3 / +8.2 ps
+   * - static drop VDD / VSS, both levels
+     - 2.571% / 2.249%
+     - 2.571% / 2.249%
+   * - SLVT share, design
+     - 21.80%
+     - 21.80%
+   * - lane utilization
+     - 60.65%
+     - 60.65%
+   * - spares
+     - 33 + 27 clusters, 21.88 / 23.64 um
+     - 11 used, the rest as in 1.4
+   * - scan chains
+     - 6,625 to 6,630, fabric 802
+     - the same
+   * - idle power
+     - 5.41 mW against 369.33 mW (1.46%)
+     - the same
+   * - latency, four-state check
+     - 450 cycles in 12 cases equal; pass
+     - the same, on the copy's RTL
+
+The top's DRC passed on 385 of 1,924 windows (418,914 markers in 15 rules
+that stock blocks break too, not judged), the lane's on 78 of 390 windows,
+and the ECO's top in its own run; LVS passed at every level. These runs are
+the release runs of 1.4 and 1.5: each ran with ``--release`` in a clean
+checkout with the lock check judged, and none was repeated in the working
+checkout.
+

@@ -71,3 +71,6 @@ release_1_4_spares,prach_lane,layout of dbe1bef (whole sign-off run with --recor
 release_1_4_spares,merlin_prach,layout of dbe1bef (whole sign-off run with --record),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
 release_1_5_metal_eco,merlin_prach,metal ECO on the final top of dbe1bef,metal eco,10.8,0.0,13.2,0,0,4764
 release_1_5_metal_eco,merlin_prach,metal ECO of dbe1bef (whole sign-off run of merlin_prach_eco with --record),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
+make_signoff,prach_lane,clean checkout of 5ff1eda (releases 1.4 and 1.5),sign-off SS/FF extracted,5.3,0.0,8.3,0,0,15457
+make_signoff,merlin_prach,clean checkout of 5ff1eda (release 1.4),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
+make_signoff,merlin_prach,clean checkout of 5ff1eda (release 1.5 metal ECO),sign-off SS/FF extracted,13.3,0.0,13.1,0,0,4764
