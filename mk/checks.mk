@@ -72,9 +72,13 @@ POWER_SCOPE := activity_window_tb.bench.dut
 POWER_LIMIT ?= 0.15
 POWER_TIMEOUT ?= 3600
 POWER_LIB_DIR = $(KIT_DIR)/lib/NLDM
-POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(POWER_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(foreach group,AO OA SIMPLE,$(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
-  $(POWER_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+
+# Cells at the sign-off corner, where leakage is highest. The memories have
+# a typical view only, so their share is an estimate.
+POWER_CORNER := SS
+POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(POWER_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(POWER_CORNER)_nldm_220122.lib.gz \
+  $(foreach group,AO OA SIMPLE,$(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz) \
+  $(POWER_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(POWER_CORNER)_nldm_220123.lib) \
   $(addprefix $(POWER_LIB_DIR)/,fakeram7_256x32.lib fakeregfile_128x64.lib fakeregfile_64x64.lib)
 POWER_BENCH_FILES = tb/merlin_prach_tb.sv tb/activity_window_tb.sv
 POWER_PLUSARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
@@ -139,7 +143,7 @@ idle-power-ratio: checks-inputs
 	  SAIF_WORKLOAD=$(POWER_SAIF_WORKLOAD) SAIF_IDLE=$(POWER_SAIF_IDLE) \
 	  timeout 1800 $(PNR_RUN) scripts/idle_power.tcl > $(POWER_REPORT) 2>&1 \
 	  || { tail -5 $(POWER_REPORT); echo "idle power: FAIL, the power run failed"; exit 1; }
-	$(PYTHON_EXE) scripts/idle_power.py ratio --limit $(POWER_LIMIT) $(if $(POWER_WINDOWS),--windows $(POWER_WINDOWS)) $(POWER_REPORT)
+	$(PYTHON_EXE) scripts/idle_power.py ratio --limit $(POWER_LIMIT) --corner $(POWER_CORNER) $(if $(POWER_WINDOWS),--windows $(POWER_WINDOWS)) $(POWER_REPORT)
 
 # The case holds activity as the simulator writes it, one entry a net, which
 # no cell pin takes, so the power would come from the tool's defaults.

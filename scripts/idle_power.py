@@ -143,7 +143,7 @@ def ratio(args):
     if workload <= 0:
         raise CheckError("the workload window's standard-cell power is not positive")
     share = results["idle"][1] / workload
-    print(f"idle power: {share * 100:.2f}% of the workload's standard-cell power (limit {args.limit * 100:.0f}%)")
+    print(f"idle power at {args.corner}: {share * 100:.2f}% of the workload's standard-cell power (limit {args.limit * 100:.0f}%)")
     if share > args.limit:
         print("IDLE POWER FAIL")
         return 1
@@ -162,6 +162,7 @@ def main():
     command.add_argument("--finished", nargs="+", default=[])
     command = commands.add_parser("ratio")
     command.add_argument("--limit", type=float, required=True)
+    command.add_argument("--corner", required=True, help="corner of the cell views that the power run read")
     command.add_argument("--min-annotated", type=float, default=95.0)
     command.add_argument("--windows", help="window markers as written by the windows command")
     command.add_argument("power")
