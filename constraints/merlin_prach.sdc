@@ -139,7 +139,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $co
 # no hold check into the core synchronizers, as above
 set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
 
-# The configuration shadows are loaded two hclk edges before their request
+# The configuration shadows are loaded one hclk edge before their request
 # rises and stay unchanged until the core has taken them, so they are stable
 # for more than one hclk period before capture. The path is bounded to one
 # hclk period and has no hold check.
