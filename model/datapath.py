@@ -212,8 +212,13 @@ def detection_beat(carrier, root_index, zone, lag, taken, value):
     return (1 << 62) | carrier << 61 | root_index << 58 | zone << 50 | lag << 42 | taken << 38 | value
 
 
+def occasions_counted(taken):
+    return min(taken, 15)
+
+
 def final_beat(carrier, detections, taken, repetition):
-    return (2 << 62) | carrier << 61 | (detections & 0xFFF) << 49 | (taken & 0xF) << 45 | (repetition & 0xFF) << 37
+    n = occasions_counted(taken)
+    return (2 << 62) | carrier << 61 | (detections & 0xFFF) << 49 | n << 45 | (repetition & 0xFF) << 37
 
 
 def search(carrier, accumulators, roots, zone_setting, threshold, taken):
@@ -221,13 +226,14 @@ def search(carrier, accumulators, roots, zone_setting, threshold, taken):
     found = []
     if taken == 0:
         return found
-    limit = threshold * taken
+    n = occasions_counted(taken)
+    limit = threshold * n
     for root_index in range(roots):
         row = accumulators[root_index]
         for zone, (low, high) in enumerate(zones(zone_setting)):
             lag = low + int(np.argmax(row[low:high + 1]))
             peak = int(row[lag])
             if peak > limit:
-                beat = detection_beat(carrier, root_index, zone, lag, taken & 0xF, peak)
+                beat = detection_beat(carrier, root_index, zone, lag, n, peak)
                 found.append((root_index, zone, high, beat))
     return found

@@ -207,8 +207,8 @@ class Detector:
             return
 
         self.open = None
-        self.closing_until = edge + self.latency["CLOSING"] - 1
         if occasion.state != "dropped":
+            self.closing_until = edge + self.latency["CLOSING"] - 1
             self.outcomes.append((edge, occasion))
         if occasion.state != "filling":
             return
@@ -420,6 +420,7 @@ class Detector:
             if edge > EDGE_LIMIT:
                 raise RuntimeError(f"no end of activity after {EDGE_LIMIT} edges")
             valid = current < len(occasions) and edge >= present
+            accepted = False
             asleep = not self.lanes_running and not self.fifo and self.port is None
             if not valid and asleep and current < len(occasions):
                 edge, valid_before = present, False
@@ -439,6 +440,7 @@ class Detector:
                     accepts.append(edge)
                     self.presented.append(present)
                 self.accept(edge, occasion.beats[beat_index], first, last, occasion.carrier, occasion.index)
+                accepted = True
                 beat_index += 1
                 if beat_index == count:
                     current += 1
@@ -456,7 +458,8 @@ class Detector:
             self.start_job(edge)
             self.step_search(edge)
             self.step_reports(edge)
-            quiet = self.idle_after(edge)
+            # a beat accepted here, dropped ones too, holds the lanes for two more edges
+            quiet = self.idle_after(edge) and not accepted
             if quiet and not self.history.get(edge - 1, (True,))[0]:
                 self.trace.append((edge, "quiet"))
             self.history[edge] = (quiet, len(self.jobs), self.ends_waiting(edge))
