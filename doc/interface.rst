@@ -149,7 +149,7 @@ Length check
   With ``prach_last`` on any other beat it is rejected. Beats after the 139th
   are accepted and dropped until ``prach_last``.
 * An occasion whose index is not below the carrier's ``OCCASIONS`` is
-  rejected.
+  rejected and opens no repetition.
 * An occasion for a carrier with ``ROOTS`` = 0 is accepted and dropped. It
   is neither taken nor rejected and opens no repetition.
 
@@ -179,8 +179,8 @@ occasion is a rejected occasion whose index is its carrier's last
 the job queue (see the design plan, section Occasion pipeline). It waits
 from the edge after the accept that rejects it, which is the accept of its
 last beat or of the next first beat, up to the edge before its search joins.
-A job waits from the edge at which it joins up to the edge at which it
-starts, which is one edge after it joins at the earliest.
+A job waits after each edge from the one at which it joins to the one
+before it starts, and it starts one edge after it joins at the earliest.
 
 At most one job joins per edge. The drain of a root joins at the edge at
 which the root starts, and the search of a taken last occasion one edge
@@ -262,7 +262,8 @@ high. Reports of two repetitions never interleave.
    * - 48:45
      - n, occasions taken in the repetition
    * - 44:37
-     - repetition number of the carrier since core reset, modulo 256
+     - repetition number of the carrier since core reset, modulo 256, 0
+       for the first
    * - 36:0
      - 0
 
@@ -313,7 +314,9 @@ The zone width W is ``ZONE_WIDTH`` for values 2 to 255 and 256 for 0 and 1.
 Zone z holds lags ``z·W`` to ``min(255, z·W + W − 1)``. The peak of a zone is
 its largest accumulated value; on a tie the lowest lag wins. A zone is
 reported when its peak is greater than ``THRESHOLD × n`` (unsigned, 36-bit
-product). Only roots 0 to ``ROOTS − 1`` are searched.
+product). n counts the occasions taken in the repetition up to 15 and stays
+at 15 beyond, in ``THRESHOLD × n`` and in both beats. Only roots 0 to
+``ROOTS − 1`` are searched.
 
 Back-pressure
 -------------
@@ -512,7 +515,9 @@ Resets
        through a synchronizer, shows status as not valid, and once the core
        has left reset sends both carriers' configurations again from the
        registers (both commits show pending meanwhile). ``prach_ready``
-       stays low until both have been loaded.
+       stays low until both have been loaded. The lanes leave reset
+       stopped, so ``prach_valid`` sampled high at edge R + 3 or later wakes
+       them.
    * - ``hresetn`` alone
      - 1 ``hclk`` cycle
      - Registers return to their reset values and the interrupt clears. The
@@ -568,11 +573,14 @@ The lane ports, all registered on both sides:
    * - ``core_clk``, ``rst_n``
      - in
      - 1
-     - lane clock; synchronous reset, low active
+     - lane clock; synchronous reset, low active, low for at least 17
+       cycles
    * - ``clk_en``
      - in
      - 1
-     - lane clock enable at the lane's root gate
+     - lane clock enable at the lane's root gate; ``in_*``, ``cmd_*`` and
+       ``drain_*`` are sampled only at an edge after one that sampled
+       ``clk_en`` high
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, out
      - 1, 1, 8, 8
@@ -585,7 +593,10 @@ The lane ports, all registered on both sides:
    * - ``cmd_valid``, ``cmd_copy``, ``cmd_slot``, ``cmd_root``, ``cmd_k``
      - in
      - 1, 1, 3, 8, 8
-     - start one root: copy, profile slot, root u, noise factor K
+     - start one root: copy, profile slot, root u, noise factor K. A
+       command comes 256·k edges after the previous one, k at least 2 with
+       two engines and 4 with one, or at any edge after the previous root's
+       ``stat_done``.
    * - ``stat_done``, ``stat_noise_sum``, ``stat_noise_count``
      - out
      - 1, 40, 9

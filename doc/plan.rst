@@ -425,10 +425,13 @@ Stopping and starting the lanes
 -------------------------------
 
 The lanes stop at edge e if they run, ``prach_valid`` was low at edge e−1,
-and after edge e−2 nothing is open, buffered, closing (the five edges after
-a last beat, six when the ingress passes the occasion on one edge late),
-queued, running as a job, or a started root whose drain has not finished
-reading the lanes. ``prach_ready`` is then low at e. They start
+no beat was accepted at edge e−2, and after edge e−2 nothing is open,
+buffered, closing (a taken or rejected occasion, from the edge of its last
+beat to four edges later, five when the ingress passes it on one edge
+late), queued, running as a job (from its start edge to the edge before its
+last accumulator write, or before the push of its final beat), or a started
+root whose drain has not finished reading the lanes. ``prach_ready`` is
+then low at e. They start
 again at the edge after ``prach_valid`` is sampled high, and the frame grid
 restarts from that sample edge.
 
