@@ -149,7 +149,7 @@ in ``runs/signoff.csv`` are those of the whole runs.
    * - IR per rail, top (VDD / VSS)
      - 1.52% / 1.30%
      - 1.519% / 1.297%
-   * - idle power
+   * - idle power (TT)
      - 1.65% (older layouts)
      - 1.36%
    * - SLVT share, design

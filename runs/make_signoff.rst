@@ -11,6 +11,9 @@ its stages from identical inputs, and gave the same final DEFs as the
 release runs of 38a14c6 (SHA-256 ``d3869c65...`` for the lane, ``4164f086...``
 for the top).
 
+Up to the release runs of 5ff1eda the idle-power check read the TT cell
+views, so every idle-power figure in the sections of those runs is at TT.
+
 Both runs beside the early checks (034914c)
 ===========================================
 
@@ -44,7 +47,7 @@ failed for the same reason. Every other part passed: the lane's run, the
 top's 26 other checks (setup +7.6 ps at SS, hold +12.1 ps at FF, port skew
 10.4 ps, DRC with no judged marker), flat timing, SLVT share, the lane
 floorplan, the withdrawn shape, the four-state check, every scan chain, idle
-power (1.36%) and the latency table.
+power (1.36% at TT) and the latency table.
 
 Since 83760ef the target runs the lane's run beside the early checks, then
 the top's run alone, both at 8 jobs, and then flat timing and IR per rail.
@@ -186,7 +189,7 @@ Hold at FF is 3.6 ps lower in the lane than before, since hold repair no
 longer pads the ends that meet its 10 ps margin. Flat timing: func SS setup
 +4.2 ps and hold +24.2 ps, FF setup +142.6 ps and hold +8.6 ps; scan_shift
 SS setup +6,642 ps, FF hold +8.6 ps. SLVT share 23.84% in each lane, 19.00%
-in the top and 23.51% of the design's cells. Idle power 5.15 mW against
+in the top and 23.51% of the design's cells. Idle power at TT 5.15 mW against
 388.33 mW (1.33%). Every scan chain shifts (6,587 to 6,592 flops, fabric
 798), the four-state check and the latency comparison (450 cycles in 12
 cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
@@ -280,7 +283,7 @@ against 31. Hold at FF in the lane is +5.3 ps (was +8.6 ps); the flow's
 hold margin is 10 ps in the router's own timing. Flat timing: func SS setup
 +4.6 ps and hold +21.9 ps, FF setup +138.1 ps and hold +5.4 ps; scan_shift
 SS setup +6,834 ps, FF hold +5.4 ps. SLVT share 22.93% in each lane, 15.14%
-in the top and 22.39% of the design's cells. Idle power 4.90 mW against
+in the top and 22.39% of the design's cells. Idle power at TT 4.90 mW against
 366.12 mW (1.34%). Every scan chain shifts (6,587 to 6,592 flops, fabric
 798), the four-state check and the latency comparison (450 cycles in 12
 cases) pass, and the withdrawn-shape check read 22 files. The accumulator's
@@ -408,7 +411,7 @@ own check passed on both releases with nothing listed:
    * - scan chains
      - 6,625 to 6,630, fabric 802
      - the same
-   * - idle power
+   * - idle power (TT)
      - 5.41 mW against 369.33 mW (1.46%)
      - the same
    * - latency, four-state check

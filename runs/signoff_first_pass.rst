@@ -134,7 +134,7 @@ hold at FF.
 
 Other own checks on the same layouts: SLVT 23.2% of the lane's cells, 20.5%
 of the top's and 23.1% of the design's; scan shift through all nine chains;
-idle power 6.50 mW against 393.8 mW of standard-cell power in the workload
+idle power at TT 6.50 mW against 393.8 mW of standard-cell power in the workload
 (1.65%); the latency table, 400 cycles in 11 cases with no difference; the
 lane at 64.0% utilization (pending) with 11.99 um channels.
 
