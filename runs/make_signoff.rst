@@ -425,3 +425,33 @@ the release runs of 1.4 and 1.5: each ran with ``--release`` in a clean
 checkout with the lock check judged, and none was repeated in the working
 checkout.
 
+
+Idle power at SS (598f7b4)
+==========================
+
+The idle-power check now reads the SS cell views (runs/idle_power_ss.rst).
+The machine had been replaced and held no build, so ``make signoff
+SIGNOFF_FLAGS=--release`` ran once in a fresh clone of 598f7b4 with an
+empty ``build/``, where the lock check can run. Its design, constraints and
+flow are those of 5ff1eda but for comment text. Every sign-off run passed
+the lock and record checks (record 22 of 22 at both tops), so the sign-off
+figures are 5ff1eda's; every own check gave 5ff1eda's figures but idle
+power, which now reads the slow corner::
+
+   prach_lane: SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   merlin_prach: SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+   merlin_prach_eco: SIGNOFF PASS merlin_prach_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   idle power at SS: 5.23% of the workload's standard-cell power (limit 15%)
+   check_views: PASS, 0 failures
+   netlist_summary: PASS
+   check_withdrawn: PASS, 38 files hold no fakeram_256x64
+   make signoff: PASS
+
+The final DEFs have the SHA-256 prefixes ``a106a392...`` (lane),
+``95d0d0c9...`` (1.4's top) and ``8dc1ccb4...`` (1.5's top). The command
+took 17,458 s (291 minutes): 17 for the rebuild, 130 for the own checks of
+both releases and the mask comparison beside the lane's run (each
+release's idle-power simulations took about 60 minutes), 54 for 1.4's top,
+54 for 1.5's top, and 36 for the late checks and both releases' views. Two
+clean-clone CI runs (821448f and 922ccba) ran beside parts of it, which
+slowed it against the 189 minutes of 5ff1eda.
