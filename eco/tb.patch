@@ -102,6 +102,6 @@
 +     - register map with ``REVISION`` at the layout's metal revision (1),
 +       every word of the space with each unmapped address refused and the
 +       transfer behind it served, refused transfers, commits to busy
-        carriers, interrupts and the registers after each reset
-    * - ``test=core_reset``
-      - ``core_rst_n`` in every phase of an occasion and with a report beat
+        carriers (one of them made during a lone occasion, which must stay
+        pending until that occasion's final beat is accepted), interrupts and
+        the registers after each reset

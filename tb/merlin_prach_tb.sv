@@ -1345,6 +1345,64 @@ module merlin_prach_tb;
       fail("irq high for a status bit that is not enabled");
     ahb_write_word(IRQ_STATUS_ADDR, 32'h2);
 
+    // a commit during a lone occasion stays pending after its last beat
+    // Nothing else of the carrier is open or received when the last beat's outcome
+    // crosses the scheduler, so that the carrier is busy there only through it.
+    sink_ready_mode = READY_LOW;
+    core_step();
+    send_beats(0, 1'b1, 3'd0, CLEAN_OCCASION_BEATS, 0, 10, 1'b0, 1'b0, ZERO_DATA, first_accept, last_accept, aborted);
+    prach_valid = 1'b0;
+    ahb_write_word(carrier_addr(1, CONFIG_REG), 32'h00104021);
+    shadow_write(carrier_addr(1, CONFIG_REG), 32'h00104021);
+    ahb_write_word(COMMIT_ADDR, 32'h2);
+    hclk_step(20);
+    read_status(status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("STATUS %h: commit to carrier 1 cleared while its occasion was being received", status));
+    send_beats(0, 1'b1, 3'd0, CLEAN_OCCASION_BEATS, 10, CLEAN_OCCASION_BEATS, 1'b0, 1'b0, ZERO_DATA, first_accept,
+               last_accept, aborted);
+    prach_valid = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      read_status(status);
+      if (status[3] !== 1'b1)
+        fail($sformatf("STATUS %h, read %0d after the last beat: commit to carrier 1 taken inside its repetition",
+                       status, i));
+    end
+    core_step(3000);
+    read_status(status);
+    if (status[3] !== 1'b1 || status[1] !== 1'b1)
+      fail($sformatf("STATUS %h while a lone occasion's final beat waits, expected carrier 1 busy and pending",
+                     status));
+    if (sink_count != 4 || report_valid_seen !== 1'b1)
+      fail("the lone occasion's final beat is not waiting on the report port");
+    sink_ready_mode = READY_HIGH;
+    wait_sink(5, 6000, "lone occasion on the old configuration");
+    expect_received(4, final_beat(1'b1, 0, 1, 2), "lone occasion on the old configuration");
+    wait_commit_clear(1);
+
+    // the commit taken after the final beat: two occasions to a repetition
+    send_occasion(1'b1, 3'd0, CLEAN_OCCASION_BEATS, ZERO_DATA);
+    core_step(3000);
+    if (sink_count != 5)
+      fail("occasion 0 of two ended a repetition of carrier 1");
+    send_occasion(1'b1, 3'd1, CLEAN_OCCASION_BEATS, ZERO_DATA);
+    wait_sink(6, 6000, "repetition of two occasions");
+    expect_received(5, final_beat(1'b1, 0, 2, 3), "repetition of two occasions on the new configuration");
+    ahb_write_word(carrier_addr(1, CONFIG_REG), carrier_reset_value(CONFIG_REG));
+    shadow_write(carrier_addr(1, CONFIG_REG), carrier_reset_value(CONFIG_REG));
+    ahb_write_word(COMMIT_ADDR, 32'h2);
+    wait_commit_clear(1);
+    for (int reads = 0; reads < 200; reads++) begin
+      ahb_read_word(COUNTS_ADDR, data);
+      if (data === 32'h00010402)
+        break;
+    end
+    if (data !== 32'h00010402)
+      fail($sformatf("COUNTS %h after the repetitions around the commit, expected 00010402", data));
+    wait_irq_status(1, "repetition ends of carrier 1 around the commit");
+    ahb_write_word(IRQ_STATUS_ADDR, 32'h2);
+    expect_read(IRQ_STATUS_ADDR, 32'h0, "IRQ_STATUS after the repetitions around the commit");
+
     // a write and a read in the first hclk cycle after core_rst_n rises
     core_step();
     core_reset_assert();
