@@ -19,6 +19,11 @@ fails = "bench:run/test=backpressure"
 patch = "tests/cases/fault_ready_reset_unregistered.patch"
 fails = "bench:run/test=core_reset"
 
+# configuration commits
+[[fault]]
+patch = "tests/cases/fault_commit_inside_repetition.patch"
+fails = "bench:run/test=registers"
+
 # accumulator read loop
 [[fault]]
 patch = "tests/cases/fault_read_select_late.patch"
