@@ -784,7 +784,7 @@ it is an estimate:
 * every power figure above, and the static drops that rest on them
 
 The figures above come from the whole sign-off runs of ``make signoff`` of
-598f7b4 (releases 1.4 and 1.5), which gave SIGNOFF PASS for the lane, 1.4's
+999c4b9 (releases 1.4 and 1.5), which gave SIGNOFF PASS for the lane, 1.4's
 top and 1.5's top with every own check passing on both releases. The
 hand-off views in ``build/handoff`` (1.4) and ``build/handoff-1.5`` are
 written and read back in the same run.

@@ -75,3 +75,9 @@ for one edge while carrier 1's outcome is in the register) delays a commit
 of carrier 0 by one edge. That shows at the ports only when a first beat of
 carrier 0 is accepted at that edge, and no run aims at it; the test above
 catches the fault without it.
+
+The whole ``make signoff SIGNOFF_FLAGS=--release`` of 999c4b9 ran the new
+test at every configuration: the top's ``bench`` passed 13 of 13 runs, its
+``gatesim`` 18 of 18 on the synthesized and final netlists, and its
+``faults`` 5 of 5, and 1.5's top ran the same test in its patched bench
+(``runs/make_signoff.rst``, section Testbench with the commit test).

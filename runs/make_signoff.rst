@@ -455,3 +455,37 @@ release's idle-power simulations took about 60 minutes), 54 for 1.4's top,
 54 for 1.5's top, and 36 for the late checks and both releases' views. Two
 clean-clone CI runs (821448f and 922ccba) ran beside parts of it, which
 slowed it against the 189 minutes of 5ff1eda.
+
+
+Testbench with the commit test (999c4b9)
+========================================
+
+Commit 999c4b9 adds a test to run ``test=registers`` of both releases'
+testbench and a fifth design fault to the top's sign-off
+(runs/commit_inside_repetition.rst). Its design, constraints and flow are
+598f7b4's, and the machine again held no build, so ``make signoff
+SIGNOFF_FLAGS=--release`` ran once in a fresh clone with an empty
+``build/``::
+
+   prach_lane: SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   merlin_prach: SIGNOFF PASS merlin_prach: 31 passed; not applicable: frozen, antenna, rebuilt
+   merlin_prach_eco: SIGNOFF PASS merlin_prach_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   idle power at SS: 5.23% of the workload's standard-cell power (limit 15%)
+   check_views: PASS, 0 failures
+   netlist_summary: PASS
+   check_withdrawn: PASS, 38 files hold no fakeram_256x64
+   make signoff: PASS
+
+The final DEFs have the SHA-256 prefixes of 598f7b4's run (``a106a392...``,
+``95d0d0c9...``, ``8dc1ccb4...``), every sign-off run passed the lock and
+record checks, and every own check passed. Of the own checks' figures, idle
+power (5.23% in both releases), lane utilization (60.65%), the withdrawn
+shape (38 files) and the views (0 failures) were compared and equal
+598f7b4's; the slacks of the sign-off runs equal them too. The new test
+passed on RTL in every configuration's ``bench``, on the synthesized and
+final netlists in ``gatesim`` (18 of 18 at both tops), and the top's
+``faults`` caught 5 of 5. Coverage and mutants are unchanged (lane 92.8%
+and 91.3%, 26 of 30 and 20 of 20; top 94.5% and 93.7%, 27 of 30 and 19 of
+20, the same survivors). The command exited 0 after 20,318 s (339 minutes). A clean-clone CI of
+999c4b9 ran beside its first 33 minutes, and one of fd5dceb beside the
+next 38.
